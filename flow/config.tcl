@@ -189,8 +189,13 @@ set hold_buffers     {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP
 set clock_route_layers {M4 M7}
 set clock_ndr_spacing  {M4:M7 2*}
 
-# Every layer keeps a quarter of its tracks free for the detailed router
-set route_adjustments {M2-M7 0.25}
+# Track reserve for the detailed router, layer by layer. The pin layers keep
+# the most. The upper layers keep little, because the east-west traffic over
+# the bank row has only M6: at 0.25 on every layer, two rounds left 18,250
+# overflow on run9's hold database (M6 10,326). With M2 0.5, M3 0.4, M4 0.3
+# and 0.1 above, 5,309 were left (M6 3,855), and with 0.05 everywhere, 291
+# (runs/backend_first, section 6).
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5-M7 0.05}
 set route_rounds      30
 
 # ----------------------------------------------------------------------
