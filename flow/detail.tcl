@@ -22,8 +22,6 @@ set_parasitic_rc
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] \
   -droute_end_iter $route_iterations \
   -output_drc $out/5_route.drc \
   -or_seed $route_seed \

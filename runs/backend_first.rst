@@ -169,7 +169,38 @@ western pairs crosses the middle of the row. Because the wider channels
 neither cleared the overflow nor kept placed timing within its target, they
 were not committed.
 
-7 Next
+7 Track reserve
+===============
+
+Each run below routed run9's hold database globally for two rounds, with the
+layer adjustments given, at 4 threads (probe script outside the flow):
+
+=================================== ========== ========== ==========
+Reserve                             M6         M4         Total
+=================================== ========== ========== ==========
+0.25 on M2 to M7                    10,326     3,556      18,250
+M2 0.5, M3 0.4, M4 0.3, above 0.1   3,855      740        5,309
+0.05 on M2 to M7                    249        22         291
+=================================== ========== ========== ==========
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2081752        780602           37.50%             1 /  0 /  2
+   M3             2487491        960024           38.59%             0 /  1 /  2
+   M4             2088820        559691           26.79%             2 /  0 / 22
+   M5             2011106        350480           17.43%             0 /  2 / 11
+   M6             1957113        452201           23.11%             2 /  0 / 249
+   M7             1642492         96465            5.87%             0 /  2 /  5
+   Total         12268774       3199463           26.08%             5 /  5 / 291
+
+The overflow follows the reserve on M6, the only horizontal layer over the
+macros, almost alone. With a small reserve the demand fits the tracks that
+are there, so the detailed router is given the real capacity above M4. The
+flow now keeps 0.3 on M2, 0.2 on M3, 0.1 on M4 and 0.05 on M5 to M7, where
+pin access crowds the lower layers and only long wires use the upper ones.
+
+8 Next
 ======
 
 The encoder's bank reads are to be restructured so that fewer bits cross the
