@@ -66,6 +66,11 @@ set core_utilization 0.53
 set core_aspect      0.5
 set core_margin      2.16
 
+# Outline fixed at RTL freeze: the core that 53% utilization gave for the
+# frozen RTL (run place_gate_enables), 401.976 x 201.150 um, in a die of
+# 406.296 x 205.470 um. An empty list sizes the core by utilization again.
+set core_size        {401.976 201.150}
+
 # Depth of the port register band above the macro row
 set port_band        15.0
 set bank_channel     12.0
@@ -194,7 +199,7 @@ set clock_ndr_spacing  {M4:M7 2*}
 # the bank row has only M6: at 0.25 on every layer, two rounds left 18,250
 # overflow on run9's hold database (M6 10,326). With M2 0.5, M3 0.4, M4 0.3
 # and 0.1 above, 5,309 were left (M6 3,855), and with 0.05 everywhere, 291
-# (runs/backend_first, section 6).
+# (runs/backend_first, section 7).
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5-M7 0.05}
 set route_rounds      30
 

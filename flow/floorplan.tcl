@@ -22,20 +22,27 @@ source flow/scan.tcl
 # Outline
 # ----------------------------------------------------------------------
 
-# Cells and macros fill the core to the set utilization, at 2:1 with the
-# long edge north, on the row and site grid
+# Before RTL freeze, cells and macros filled the core to the set utilization,
+# at 2:1 with the long edge north, on the row and site grid. Since the
+# freeze the core is the one that rule gave, and the utilization it gives
+# now is reported.
 set cell_area 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
 }
 set cell_area   [expr {$cell_area / pow([ord::microns_to_dbu 1], 2)}]
-set core_width  [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
-set core_width  [expr {ceil($core_width / 0.054) * 0.054}]
-set core_height [expr {ceil($core_width * $core_aspect / 0.27) * 0.27}]
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+} else {
+  set core_width  [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
+  set core_width  [expr {ceil($core_width / 0.054) * 0.054}]
+  set core_height [expr {ceil($core_width * $core_aspect / 0.27) * 0.27}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
-utl::info FLW 8 [format "Cell and macro area %.0f um2, core %.3f x %.3f um." $cell_area $core_width $core_height]
+utl::info FLW 8 [format "Cell and macro area %.0f um2, core %.3f x %.3f um, utilization %.1f%%." \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -26,6 +26,18 @@ overflows over the bank row, so no routed database, GDS or full sign-off run
 exists yet; `signoff/pending` lists every check that waits for them. RTL
 freeze has not been declared.
 
+## RTL freeze
+
+RTL freeze is declared at the RTL of commit d1a66fa (merged as c642f59),
+which the runs place_gate_enables, run9 and run11 implement. The outline is
+fixed with it: a core of 401.976 x 201.150 um (80,858 um2) in a die of
+406.296 x 205.470 um (83,482 um2), set in `flow/config.tcl` (`core_size`).
+It is the core that 53% utilization gave for this RTL, and the floorplan
+stage now reports the utilization that the fixed core gives (53.0%).
+
+From here on, an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
+
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in `runs/`.
