@@ -58,13 +58,13 @@ $(OUT)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 
 $(STAMPS)/floorplan: $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl \
-                     flow/macros.tcl flow/pdn.tcl flow/pins/scc.pin_order flow/kit.tcl FORCE
+                     flow/macros.tcl flow/pdn.tcl flow/sram_edges.tcl flow/pins/scc.pin_order flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Scan|Floorplan|Pins|Power grid|Routing)
 
 $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(STAMPS)/place: $(OUT)/2_floorplan.odb flow/place.tcl $(FUNC_SDC) flow/kit.tcl FORCE
+$(STAMPS)/place: $(OUT)/2_floorplan.odb flow/place.tcl flow/regions.tcl $(FUNC_SDC) flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Scan|Floorplan|Placement)
 
 $(OUT)/3_place.odb: $(STAMPS)/place

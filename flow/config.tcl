@@ -117,6 +117,9 @@ set mesh_pitch       2.16
 set mesh_offset      0.135
 set cut_pitch        0.114
 
+# Supply stacks keep this far from each SRAM's signal pin edge (flow/sram_edges.tcl)
+set sram_pin_keepout 1.5
+
 # The parent die feeds the block from east-west supply straps on its pad
 # layer, VDD and VSS in turn, which land on every M9 strap they cross
 set feed_pitch       40.0
@@ -150,6 +153,19 @@ set place_density    0.60
 set merge_width      90.0
 set merge_depth      45.0
 set merge_extra_free 0.10
+
+# During global placement the merge's cells are fenced south of the middle of
+# the bank row, and every other cell is kept out, so that bank data leave
+# the channels southwards instead of crossing the macros on M6. The fence
+# goes before the resizer, whose new cells belong to no unit. Cells take the
+# unit of most of their neighbours over nets of at most 24 pins, in up to 8
+# rounds (flow/regions.tcl).
+set fence_units      {u_merge u_encoder u_decoder u_tile_table u_l2_write u_l2_read u_hold_queue
+                      u_ingress u_class_cache u_registers u_bank_arbiter}
+set fence_fanout     24
+set fence_rounds     8
+set merge_fence_width 160.0
+set merge_fence_depth 52.0
 
 # ----------------------------------------------------------------------
 # Scan chains

@@ -32,3 +32,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_cells \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $cut_pitch
 
 pdngen
+
+
+# Supply stacks clear of the SRAMs' signal pin edges
+source flow/sram_edges.tcl
+clear_sram_pin_edges $sram_pin_keepout

@@ -55,8 +55,18 @@ set merge_screen [create_blockage \
                 [expr {$merge_x + $merge_width / 2}] $merge_y] \
   -max_density [expr {100 * ($place_density - $merge_extra_free)}]]
 
+source flow/regions.tcl
+set labels [unit_labels $fence_units $fence_fanout $fence_rounds]
+set merge_fence [fence_unit $labels u_merge [list \
+  [expr {$merge_x - $merge_fence_width / 2}] [expr {$merge_y - $merge_fence_depth}] \
+  [expr {$merge_x + $merge_fence_width / 2}] $merge_y]]
+
 global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $merge_screen
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $merge_fence
 estimate_parasitics -placement
 repair_design
 
