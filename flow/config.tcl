@@ -78,6 +78,9 @@ set west_channel     12.0
 set read_channel     12.0
 set macro_halo       2.0
 
+# M4 track pitch; SRAM corners go onto it in y (flow/macros.tcl)
+set macro_track_pitch 0.048
+
 # Macro groups: master and instance name pattern, in placement order
 set bank_staging     {fakeram_256x128 *stag*}
 set bank_pointer     {fakeram_256x128 *point*}

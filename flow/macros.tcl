@@ -31,9 +31,17 @@ proc on_rows {y} {
 
 # Lower left corner in microns. Macro sizes are no multiple of the site or
 # the row, so a row or stack of abutting macros has only its first on the grid.
+# The SRAM pins are 24 nm squares on M4 whose centres lie on the M4 track
+# grid of the macro's own frame, so the corner goes to the nearest multiple
+# of the M4 pitch in y, which puts every pin on a track. Off the grid, the
+# detailed router found no way out of some pins (DRT-0255). Every macro
+# height is a multiple of the pitch, so stacks stay abutted.
 proc place_at {inst x y orientation} {
+  global macro_track_pitch
+  set pitch [ord::microns_to_dbu $macro_track_pitch]
   $inst setOrient $orientation
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setLocation [ord::microns_to_dbu $x] \
+    [expr {int(round([ord::microns_to_dbu $y] / double($pitch))) * $pitch}]
   $inst setPlacementStatus FIRM
 }
 
