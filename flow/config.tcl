@@ -184,6 +184,13 @@ set scan_synchronizer {u_reset_sync.*}
 # Setup repair at SS, hold repair at SS and FF
 set repair_corners   {SS FF}
 set sram_clock_pin   clk
+# Each SRAM's clock pin has a buffer of its own, fed from a tree buffer
+# within this reach; its wire and the buffer are counted at these delays
+# when arrivals are matched
+set sram_clock_buffer       BUFx4_ASAP7_75t_L
+set sram_clock_reach        80.0
+set sram_clock_wire_delay   0.5
+set sram_clock_buffer_delay 55.0
 
 set clock_gate_clone  ICGx2_ASAP7_75t_L
 set clock_gate_fanout 40

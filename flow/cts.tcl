@@ -28,10 +28,10 @@ unset_case_analysis [get_ports $scan_enable]
 
 source flow/gates.tcl
 
-# The macros come off the clock before the tree is built and go onto the
-# nearest leaf of their own branch after it. On a tree of their own the
-# builder clocks them far ahead of the flops, and hold repair then runs out
-# of buffers on their inputs.
+# The macros come off the clock before the tree is built and go back onto
+# their own branch after it. On a tree of their own the builder clocks them
+# far ahead of the flops, and hold repair then runs out of buffers on their
+# inputs.
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [$block getInsts] {
@@ -53,14 +53,18 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# Leaves: tree buffers that drive flops
-proc clock_leaves {root_net} {
-  set leaves {}
+# Each SRAM's clock pin gets a buffer of its own beside the pin, fed from the
+# tree net whose arrival, plus the buffer and the wire to it, comes nearest
+# the mean arrival at the registers. On the nearest leaf alone, SRAMs whose
+# channel holds no registers were clocked through 40 to 70 um of leaf wire,
+# about 110 ps after their registers (run13), and hold repair on their
+# inputs then cost setup.
+proc clock_drivers {root_net} {
+  set drivers {}
   set nets [list $root_net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    set drives_flops 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -68,44 +72,89 @@ proc clock_leaves {root_net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] || [string match CKINV* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend drivers $inst
         }
-      } elseif {[string match SDFH* $master]} {
-        set drives_flops 1
       }
     }
-    if {$drives_flops && [set driver [$net getFirstOutput]] ne "NULL"} {
-      lappend leaves [$driver getInst]
-    }
   }
-  return $leaves
+  return $drivers
 }
 
-foreach entry $macro_clocks {
-  lassign $entry inst net_name
-  set root [$block findNet $net_name]
-  set leaves [clock_leaves $root]
-  if {![llength $leaves]} {
-    utl::error FLW 30 "No clock leaf drives flops below $net_name for [$inst getName]."
-  }
-  set pin_box [[$inst findITerm $sram_clock_pin] getBBox]
-  set x [$pin_box xCenter]
-  set y [$pin_box yCenter]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports $scan_enable]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival_sum 0.0
+set registers 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set arrival_sum [expr {$arrival_sum + $arrival}]
+      incr registers
     }
   }
-  [$inst findITerm $sram_clock_pin] connect [[$best findITerm Y] getNet]
-  utl::info FLW 31 [format "%s clocked from %s, %.1f um away." [$inst getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+}
+set target [expr {$arrival_sum / $registers}]
+utl::info FLW 34 [format "Mean clock arrival at %d registers: %.1f ps." $registers $target]
+
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set count 0
+foreach entry $macro_clocks {
+  lassign $entry inst net_name
+  set drivers [clock_drivers [$block findNet $net_name]]
+  if {![llength $drivers]} {
+    utl::error FLW 30 "No clock buffer below $net_name for [$inst getName]."
+  }
+  # The buffer stands in the channel beside the pin, outside the halo
+  set pin_box [[$inst findITerm $sram_clock_pin] getBBox]
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  set x [expr {[$pin_box xCenter] + $side * [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
+  set y [$pin_box yCenter]
+  set best ""
+  set best_error 0
+  foreach driver $drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$distance > $sram_clock_reach} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    set estimate [expr {$arrival + $sram_clock_wire_delay * $distance + $sram_clock_buffer_delay}]
+    set error [expr {abs($estimate - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $driver
+      set best_error $error
+      set best_distance $distance
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 35 "No clock buffer within $sram_clock_reach um of [$inst getName]."
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$count"]
+  set net [odb::dbNet_create $block "sram_clk_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $sram_clock_pin] connect $net
+  $buffer setLocation $x [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  incr count
+  utl::info FLW 31 [format "%s clocked by %s from %s, %.1f um away, at about %.0f ps." [$inst getName] \
+    [$buffer getName] [$best getName] $best_distance $best_estimate]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_clocks {
+  set inst [lindex $entry 0]
+  set arrival [get_property [get_pins [$inst getName]/$sram_clock_pin] arrival_max_rise]
+  utl::info FLW 36 [format "%s clock arrival %.1f ps against %.1f ps." [$inst getName] $arrival $target]
 }
 
 write_db $out/4_tree.odb
