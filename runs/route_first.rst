@@ -89,4 +89,88 @@ supply pins stand every 0.77 um up that edge, 0.1 um inside it, beside the
 signal pins. The floorplan stage now removes every stack piece narrower than
 2 um within 1.5 um of an SRAM's pin edge (flow/sram_edges.tcl); the straps
 further in still feed each SRAM. The same script, run on run11's global
-database, removed 9,984 shapes, and detailed routing started again.
+database, removed 9,984 shapes, but detailed routing stopped again at the
+same pin and the same access point, so those stacks were not the cause. The
+clearing stays in the floorplan, since the stacks stood 0.1 um from signal
+pins, but it has not been shown to help.
+
+The worker's routing box, 183.54 to 187.53 um in x and y, ends 6 nm above
+the pin (187.500 to 187.524 um), and the access point it could not reach lies
+on its west edge, west of a VSS stack of the core grid (M2 to M9 at x =
+183.67 to 184.06 um) and of the tap cells that end the channel's rows. The
+next attempt changed only the router's seed (2 for 1). It stopped in the
+same round at ten pins of the held-quad SRAMs instead, each time on the way
+from the pin to the worker's edge along the pin's own M4 row:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_hold_queue.gen_way\[3\].u_ram.u_macro/wd_in[9] and source aps:
+   ( 616 485 3 ) (Idx) / ( 19950 112908 ) (coords)
+
+The SRAM pins are 24 nm squares on M4 whose centres lie on the M4 track grid
+(offset 12 nm, pitch 48 nm) in the macro's own frame, but the floorplan put
+the macro corners on the row grid, which is no multiple of 48 nm. On run11's
+database 3,872 of the 4,912 SRAM signal pins lay off the M4 tracks (the
+router's DRT-0419 warnings). The floorplan now puts every macro corner on a
+multiple of the M4 pitch in y (flow/macros.tcl); on the new floorplan no pin
+is off its track. For run11 the same snap moved each macro by 0 to 24 nm in
+y, the power grid was built again around them (flow/pdn.tcl), and detailed
+routing ran a third time with seed 1. It passed the first round's failing
+point and went on.
+
+4 SRAM clocks one level up (run12)
+==================================
+
+run9 hung each SRAM's clock pin on the nearest leaf buffer of its own branch,
+and its hold skew reached 189 ps. run12 rebuilt the tree on the same
+placement and hung each SRAM on the net that drives that leaf instead. After
+the tree and its setup repair (SS, placement parasitics):
+
+=========================== ============== ==============
+Quantity                    run9 (leaf)    run12 (parent)
+=========================== ============== ==============
+Setup WNS                   -56.5 ps       -87.1 ps
+Setup TNS                   -11.0 ns       -30.8 ns
+Hold WNS, before repair     -72.0 ps       -146.1 ps
+Setup skew                  190.6 ps       217.1 ps
+Hold skew                   -188.6 ps      -267.7 ps
+=========================== ============== ==============
+
+Clocking the SRAMs earlier made both setup and hold worse: the worst hold
+paths run out of the SRAMs, whose read data now launch earlier, rather than
+into them. The change was not taken, and run12 was stopped before hold
+repair. The skew that costs most lies in the tree itself: in run9, registers
+behind a clock gate clone arrive about 100 ps after the ungated registers
+that they feed (section 2 of runs/backend_first.rst).
+
+5 Merge fence (run13)
+=====================
+
+run9's placement put the merge's control west of the bank row and its
+datapath registers in the bank channels (their mean position lies inside the
+row), the encoder south-east and the tile table south-west, so that bank
+data and write selects cross the macros. With the fence of flow/regions.tcl
+(the merge's 25,480 cells, 3,485 um2, fenced in 8,320 um2 south of the middle
+of the row during global placement only), run13 placed the same netlist
+with the merge south of the row, the encoder east and the decoder
+south-east, and left the channels almost empty.
+
+Each placement was then routed globally for three rounds, with the reserve
+of section 2, and timed on global-route parasitics with ideal clocks:
+
+=============================== =============== ===============
+Quantity                        run9            run13 (fenced)
+=============================== =============== ===============
+Placed setup WNS                -3.6 ps         -90.6 ps
+Placed setup TNS                -7.4 ps         -4.3 ns
+Overflow after three rounds     828             334
+Wire length                     2,050,279 um    1,993,023 um
+Setup WNS, global route         -76.1 ps        -60.0 ps
+Setup TNS, global route         -22.6 ns        -12.4 ns
+=============================== =============== ===============
+
+Placement parasitics rank the two placements the wrong way round: they do
+not see the detours over the macros. On global-route parasitics the fenced
+placement is better on every figure, so the fence was committed, and run13
+went on to the clock tree and routing from its placement, with the SRAM pin
+edges cleared as the floorplan now does (9,984 shapes).

@@ -13,3 +13,8 @@ backend_first_run8_route,2026-12-20,global route (2 rounds),,,,33247,,,,
 backend_first_run9,2026-12-20,hold repair,-57.2,-11016,5.4,,,,,
 backend_first_run9_route,2026-12-20,global route (2 rounds) of placement,,,,20941,,,,
 backend_first_run10,2026-12-20,placement (24 um bank channels),-54.3,-1608,23.5,13193,,23218.3,167036,
+route_first_run9_probe,2026-12-21,global route (3 rounds) of run9 placement,-76.1,-22585,,828,,,,
+route_first_run11,2026-12-21,global route (18 rounds) and repair,-420.6,-317677,-3.9,0,,,,
+route_first_run12,2026-12-21,clock tree (SRAM clocks one level up),-87.1,-30765,-146.1,,,,,
+route_first_run13,2026-12-21,placement (merge fenced),-90.6,-4337,24.0,,,22848.1,163966,
+route_first_run13_probe,2026-12-21,global route (3 rounds) of run13 placement,-60.0,-12382,,334,,,,
