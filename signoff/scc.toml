@@ -6,6 +6,9 @@
 include = "signoff/scc.limits.toml"
 design  = "design.json"
 
+# 177,000 instances: every tool is given twice its usual time
+patience = 2
+
 # The flow's build folder, which a run can point elsewhere with -D flow=DIR
 [vars]
 flow = "build/flow"

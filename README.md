@@ -18,13 +18,22 @@ west, the write buffers in the east and the read-return buffers in the south.*
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and
-the flow through placement are in place, the function checks of the sign-off
-command pass, and placed timing meets its target. The design is about three
-times the planned cell count. Scan stitching, clock gate cloning, the clock
-tree and hold repair run (runs/backend_first.rst), but global routing
-overflows over the bank row, so no routed database, GDS or full sign-off run
-exists yet; `signoff/pending` lists every check that waits for them. RTL
-freeze has not been declared.
+the flow are in place, the function checks of the sign-off command pass, and
+RTL freeze is declared (below). The design is about three times the planned
+cell count.
+
+The first routed pass (run11, runs/route_first.rst) took run9's clock tree
+and hold database through global routing, which now converges with no
+overflow, and through one round of detailed routing. Its timing on
+global-route parasitics misses by 420 ps, because the placement of run9
+spread the merge and the bank write selects over the bank channels, so that
+their nets cross the macros. Three changes for the next pass were made and
+judged on their own: the merge is fenced south of the bank row during
+placement (setup on global-route parasitics -60.0 ps against -76.1 ps on the
+same netlist), the SRAM corners lie on the M4 track grid, without which the
+detailed router could not reach some SRAM pins, and each SRAM is clocked by
+a buffer of its own matched to the registers' mean arrival. `signoff/pending`
+lists every check that has not passed, with its figure.
 
 ## RTL freeze
 
@@ -52,18 +61,19 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Placed WNS at SS | no worse than -45 ps | -3.6 ps, TNS -7.4 ps | place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
 | Setup and hold after the clock tree | 0 ps | setup -57.2 ps, TNS -11.0 ns; hold +5.4 ps (SS and FF, placement parasitics) | run9 in backend_first |
-| Global routing | no overflow | 33,247 after two rounds (run8) | backend_first |
+| Global routing | no overflow | 0 after 18 rounds, 2.37 m of wire (run11, per-layer track reserve) | route_first |
+| Setup on global-route parasitics | 0 ps | -420.6 ps, TNS -318 ns, hold -3.9 ps after repair (run11); -60.0 ps with ideal clocks on the fenced placement (run13), against -76.1 ps on run9's | route_first |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
 | Cells | about 50,000 | 145,749 synthesized without buffers and ties (ceiling 150,000); 164,669 placed | place_gate_enables |
-| Utilization at floorplan | 53% | 52.9% | place_timing_round |
-| Die | about 2:1, long edge north | 402.0 x 201.2 um core, 406.3 x 205.5 um die | place_gate_enables |
+| Utilization at floorplan | 53% | 53.0% on the core fixed at RTL freeze | floorplan stage, frozen RTL |
+| Die | about 2:1, long edge north | core 401.976 x 201.150 um (80,858 um2), die 406.296 x 205.470 um (83,482 um2), fixed at RTL freeze | place_gate_enables |
 | SLVT share | <= 25% of cells | 6.8% | place_gate_enables |
-| Static IR drop | <= 3% per rail | 4.74% VDD (estimate at placement, uniform activity) | place_repair |
+| Static IR drop | <= 3% per rail | 1.04% VDD, 0.89% VSS (estimate on run9's placement, uniform activity 0.2, TT; the SRAM powers of the plan) | route_first |
 | Bench, coverage, mutants | pass | pass | signoff `--only lock,design,bench,mutants,coverage` |
 | Sign-off modes func and shift | SIGNOFF PASS | not run: no routed database | none |
-| CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 34 minutes (clean clone of 8383d25) | CI dry run |
+| CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 50 minutes, with detailed routing running beside it (clean clone of b79c878) | CI dry run |
 
 ## Tools
 
@@ -122,8 +132,9 @@ that combines forwarding with a partial write mask, so it does not see that
 fault. The items that sign-off has not judged yet are listed in
 `signoff/pending`.
 
-Global routing overflows over the bank row, where the merge and the encoder
-both draw every bank's read data across the middle of the row
-(runs/backend_first.rst), so detailed routing has not started. The check of
-flat timing across a hierarchy does not apply, because scc is hardened as one
-flat block.
+The first routed pass (run11) misses setup by hundreds of picoseconds on
+global-route parasitics, and its detailed routing ran one round only, so it
+is a record of the back end's steps, not a candidate for sign-off. The next
+pass starts from the fenced placement with the SRAM clock buffers
+(runs/route_first.rst). The check of flat timing across a hierarchy does not
+apply, because scc is hardened as one flat block.
