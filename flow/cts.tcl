@@ -71,7 +71,8 @@ proc clock_drivers {root_net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match CKINV* $master]} {
+      if {([string match BUF* $master] || [string match CKINV* $master]) &&
+          ![string match sram_clkbuf_* [$inst getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
