@@ -174,3 +174,70 @@ not see the detours over the macros. On global-route parasitics the fenced
 placement is better on every figure, so the fence was committed, and run13
 went on to the clock tree and routing from its placement, with the SRAM pin
 edges cleared as the floorplan now does (9,984 shapes).
+
+6 Detailed routing of run11
+===========================
+
+With the macros on the track grid, run11's detailed routing (8 threads, a
+copy of the flow with the round limit set to 1) finished its first round in
+80 minutes and went on into a second round, which was stopped; no routed
+database was written. The first round's own
+lines:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 115542.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1027      0    533      0    304      0    206      0
+   EOL                  0   5439      0   1411      0    858      0    244      0    122      0    174
+   Metal Spacing      803   2042      0   5058      0    687      0   1726      0   4602      0    494
+   Recheck             27  12341      0   8076      0   2438      0   1162      0    436      0     50
+   Short                0   8095    264  14215     91   1439     97    786    167   1254    269    561
+   eolKeepOut           0  26820      0   3881      0   4591      0   1085      0   1397      0    269
+   [INFO DRT-0267] cpu time = 09:53:06, elapsed time = 01:20:04, memory = 42283.33 (MB), peak = 46504.25 (MB)
+   Total wire length = 2032783 um.
+
+The router needed up to 46.5 GB at 8 threads, so nothing else of size can
+run beside it on this machine; a run of the side placement beside it was
+paused and swapped out. The first round alone takes 80 minutes, so a full
+detailed route of this block needs the machine to itself for several hours.
+
+7 The next pass (run14)
+=======================
+
+run14 runs the committed flow from the floorplan on run9's netlist: the core
+fixed at RTL freeze, the macros on the track grid, the pin edges cleared,
+the merge fenced, and the SRAM clock buffers. Placed at 4 threads, it read
+-144.0 ps (TNS -95.0 ns) on placement parasitics, with 167,153 cells and 7.0%
+SLVT. After the tree and its setup repair:
+
+.. code-block:: text
+
+   [INFO FLW-0034] Mean clock arrival at 23140 registers: 564.3 ps.
+   [INFO FLW-0036] u_bank_arbiter.gen_bank\[0\].u_pointer.u_macro clock arrival 577.5 ps against 564.3 ps.
+   [INFO FLW-0036] u_bank_arbiter.gen_bank\[3\].u_pointer.u_macro clock arrival 551.2 ps against 564.3 ps.
+   [INFO FLW-0036] u_hold_queue.gen_way\[3\].u_ram.u_macro clock arrival 642.8 ps against 564.3 ps.
+   [INFO FLW-0036] u_l2_write.gen_half\[1\].u_ram.u_macro clock arrival 694.7 ps against 564.3 ps.
+    225.29 setup skew
+   -291.35 hold skew
+   wns max -225.71
+   tns max -114472.27
+
+The eight bank SRAMs and the class cache arrive within 14 ps of the mean.
+The SRAMs behind clock gates (held quads, read and write buffers) arrive 33
+to 79 ps late, since their own branch starts at a gate clone; the second
+write buffer, at 695 ps, was fed from the first one's new buffer, which the
+script no longer allows. The skew that remains is the tree's own: the
+registers behind the 338 clock gate clones arrive late against the ungated
+ones, and setup after the tree (-225.7 ps) is worse than run9's (-56.5 ps).
+
+8 Next
+======
+
+- Balance the gated branches against the ungated tree: clock each gate
+  clone early enough that its registers arrive at the mean, then let hold
+  repair work on a tree with less than 100 ps of skew.
+- Route run14 (or its successor) globally and judge it on global-route
+  parasitics against run11's -420.6 ps before any detailed routing.
+- Give detailed routing the machine to itself at 8 threads, with a round
+  limit that leaves time for the final stage, the GDS and the sign-off run.

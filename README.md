@@ -24,7 +24,9 @@ cell count.
 
 The first routed pass (run11, runs/route_first.rst) took run9's clock tree
 and hold database through global routing, which now converges with no
-overflow, and through one round of detailed routing. Its timing on
+overflow, and through the first round of detailed routing (115,542
+violations); its second round was stopped, so no routed database, GDS or
+sign-off run exists yet. Its timing on
 global-route parasitics misses by 420 ps, because the placement of run9
 spread the merge and the bank write selects over the bank channels, so that
 their nets cross the macros. Three changes for the next pass were made and
@@ -63,6 +65,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Setup and hold after the clock tree | 0 ps | setup -57.2 ps, TNS -11.0 ns; hold +5.4 ps (SS and FF, placement parasitics) | run9 in backend_first |
 | Global routing | no overflow | 0 after 18 rounds, 2.37 m of wire (run11, per-layer track reserve) | route_first |
 | Setup on global-route parasitics | 0 ps | -420.6 ps, TNS -318 ns, hold -3.9 ps after repair (run11); -60.0 ps with ideal clocks on the fenced placement (run13), against -76.1 ps on run9's | route_first |
+| Detailed routing | no violation | 115,542 violations after the first round; the second round was stopped, so no routed database exists | route_first (run11) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
@@ -72,7 +75,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT share | <= 25% of cells | 6.8% | place_gate_enables |
 | Static IR drop | <= 3% per rail | 1.04% VDD, 0.89% VSS (estimate on run9's placement, uniform activity 0.2, TT; the SRAM powers of the plan) | route_first |
 | Bench, coverage, mutants | pass | pass | signoff `--only lock,design,bench,mutants,coverage` |
-| Sign-off modes func and shift | SIGNOFF PASS | not run: no routed database | none |
+| Sign-off modes func and shift | SIGNOFF PASS | not run: no routed database, GDS or views yet | none |
 | CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 50 minutes, with detailed routing running beside it (clean clone of b79c878) | CI dry run |
 
 ## Tools
