@@ -8,14 +8,15 @@ Runs route_first: first routed pass, GDS and sign-off
 The first routed pass (run11) starts from run9's hold database
 (runs/backend_first.rst), whose RTL is the frozen RTL of commit d1a66fa,
 and runs the committed stages from a copy of the flow folder at 8 threads.
-Two side runs judged changes for the next pass.
+Three side runs judged changes for the next pass.
 
 =========== ========================== ========================================
 Run         Start                      Stages
 =========== ========================== ========================================
-run11       run9's 4_hold.odb          5_global (3,704 s), 5_route, 6_final
+run11       run9's 4_hold.odb          5_global (3,704 s), 5_route (stopped)
 run12       run9's 3_place.odb         4_cts with the SRAM clocks one level up
 run13       run9's 2_floorplan.odb     3_place with the merge fenced
+run14       run9's 1_synth.v           2_floorplan to 4_hold, committed flow
 =========== ========================== ========================================
 
 2 Global routing
@@ -222,6 +223,10 @@ SLVT. After the tree and its setup repair:
    -291.35 hold skew
    wns max -225.71
    tns max -114472.27
+
+Hold repair at SS and FF then added 6,450 hold buffers and left hold at
++1.4 ps and setup at -226.0 ps (TNS -112.3 ns): on this tree, unlike run13's,
+hold repair did not cost setup.
 
 The eight bank SRAMs and the class cache arrive within 14 ps of the mean.
 The SRAMs behind clock gates (held quads, read and write buffers) arrive 33

@@ -18,3 +18,6 @@ route_first_run11,2026-12-21,global route (18 rounds) and repair,-420.6,-317677,
 route_first_run12,2026-12-21,clock tree (SRAM clocks one level up),-87.1,-30765,-146.1,,,,,
 route_first_run13,2026-12-21,placement (merge fenced),-90.6,-4337,24.0,,,22848.1,163966,
 route_first_run13_probe,2026-12-21,global route (3 rounds) of run13 placement,-60.0,-12382,,334,,,,
+route_first_run11_route,2026-12-21,detailed route (first round; second stopped),,,,,115542,,,
+route_first_run14,2026-12-21,placement (committed flow),-144.0,-94980,23.9,,,23262.9,167153,
+route_first_run14_hold,2026-12-21,clock tree and hold repair,-226.0,-112311,1.4,,,,,

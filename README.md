@@ -11,9 +11,11 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ![Placed layout of scc](doc/scc_placed.png)
 
-*Placed layout of run place_timing_round (`make place`, picture by `flow/image.py`):
-the bank row across the middle, the held-quad and class-cache column in the
-west, the write buffers in the east and the read-return buffers in the south.*
+*Placed layout of run14 (the committed flow from the floorplan, on the
+frozen RTL's netlist; picture by `flow/image.py`): the bank row across the
+middle, with the merge fenced south of it, the held-quad and class-cache
+column in the west, the write buffers in the east and the read-return
+buffers in the south.*
 
 ## Status
 
