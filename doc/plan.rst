@@ -488,9 +488,12 @@ once for every group of at most 40 of its registers, and each clone is placed
 at the centre of its group. The tree then clocks a gate about 65 ps ahead of
 its registers, where a single gate near the root was about 290 ps ahead and
 lost that much of its enable path (run6). The SRAM clock pins are taken off the
-clock before the tree is built and afterwards joined to the nearest leaf buffer
-of their own branch, so that each SRAM is clocked with the registers around
-it. Clock nets route on M4 to M7, with double spacing above the leaves.
+clock before the tree is built. Afterwards each gets a BUFx4 of its own beside
+the pin, fed from the buffer of its own branch whose arrival, with the wire
+and the new buffer, comes nearest the mean arrival at the registers, so that
+each SRAM is clocked with the registers. An SRAM behind a clock gate can be
+clocked no earlier than its gate's clone allows. Clock nets route on M4 to M7,
+with double spacing above the leaves.
 
 rst_n is asynchronous. It passes through a two-stage synchronizer, and every
 flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an
@@ -522,9 +525,11 @@ typical view only.
 ===========
 
 The die is a rectangle of about 2:1 with the long edge north, sized from the
-synthesized area at 53% utilization, and fixed at RTL freeze. The following
-table derives the outline of the first placed run (place_repair), which
-replaces the plan's estimate of 7,500 um2 of standard cells.
+synthesized area at 53% utilization, and fixed at RTL freeze: the core is
+401.976 x 201.150 um (80,858 um2) in a die of 406.296 x 205.470 um
+(83,482 um2), the size that 53% gave for the frozen RTL. The following table
+derives the outline of the first placed run (place_repair), which replaced
+the plan's estimate of 7,500 um2 of standard cells.
 
 =========================== ============
 Quantity                    Value
@@ -545,8 +550,12 @@ the south edge below it, with the decoder beside them. The write buffers stand
 in the east column under the L2 write pins, with the encoder and its packers.
 The held-quad macros and the class cache form the west column beside the
 ingress and tile table, under the fragment pins. Every macro is R0 or MY, so
-its pins face a channel of logic. The merge area keeps about 10% more free
-area than the rest, for the late change of section 11.
+its pins face a channel of logic. Each macro's corner lies on the M4 track
+grid in y, so that every SRAM pin, a 24 nm square on M4, lies on a track.
+During global placement the merge's cells are fenced south of the middle of
+the row, so that bank data leave the channels southwards rather than
+crossing the macros. The merge area keeps about 10% more free area than the
+rest, for the late change of section 11.
 
 All wide interfaces sit on the north edge in the depth compressor's order,
 from west to east: fragment in, stencil result, L2 read, L2 write. Bits run LSB
