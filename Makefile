@@ -30,10 +30,12 @@ KLAYOUT       := QT_QPA_PLATFORM=offscreen klayout -z
 # A stamp is rewritten only when the content of its inputs changes, so a
 # stage reruns when, and only when, something it reads has changed. Of the
 # flow settings a stage reads only its own sections and the kit's.
-# Settings that come from the environment are the third argument.
+# Settings that come from the environment are the third argument. Build
+# outputs are named relative to OUT, so that a run copied to another folder
+# keeps its stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(if $(3),echo '$(3)';) awk -v titles='|Kit|$(2)|' \
+	@{ sha256sum $(1) | sed 's|  $(OUT)/|  |'; $(if $(3),echo '$(3)';) awk -v titles='|Kit|$(2)|' \
 	    '/^# -----/ { if (closing) closing = 0; else opening = 1; next } \
 	     opening { keep = index(titles, "|" substr($$0, 3) "|") > 0; opening = 0; closing = 1 } keep && NF' \
 	    flow/config.tcl; } | sha256sum > $@.new
