@@ -450,13 +450,19 @@ clock reaches the registers and SRAMs between 367.3 and 579.6 ps at SS
 
 The sign-off command ran every group on run16 from the project's root
 (`signoff run signoff/scc.toml -D flow=build/run16 -j 10 --record`), with
-the pending list of this commit. The run started at 17:14 and had been
-going for 2 h 30 min when this record was written. By then it had printed
-every check except routing, goals, faults, record and levels, and it had
-not yet given its verdict or written runs/signoff.csv. lvs, ir and macros
-also ran alone (`--only lvs` and `--only ir,routing,macros`, each with its
-own output folder), with the same results as the whole run. Every check that failed is an open item in
-signoff/pending, so the design is not signed off.
+the pending list of commit a31cf4f. The run took 2 h 11 min, and its
+verdict is:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scc (not signed off): 21 passed; open: rtl, routing, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that failed is an open item in signoff/pending, so the design
+is not signed off. The record check wrote its 18 figures to
+runs/signoff.csv, which later runs are compared with. An earlier run of the
+same command on the same database was cut off before its routing check had
+reported; every check that both runs printed gave the same figures.
 
 The following table gives each check's result and its figure.
 
@@ -495,9 +501,17 @@ electrical   open    3,753 pins over the 0.32 ns slew limit at SS (worst 0.69 ns
 drc          open    24 of 27 items fail on the 173 of 861 windows judged
                      (M4.S.2 720, M6.S.1 498, M4.AUX.3 364 among them)
 lvs          open    3,161 shorts, VDD to VSS among them
+routing      open    89,892 markers of the router's checker, under 40 rule and layer
+                     items (Lef58EolKeepOut on M2 27,411, Short on M3 14,910, Short on
+                     M2 8,194 among them); 19,639 shorts in the trace of the wires; no
+                     open net, no wire outside the die or above M7
+goals        pass    3 of 3 goals
 antenna      N/A     the kit has no antenna rules
 frozen       N/A     the configuration freezes nothing
 rebuilt      N/A     no committed view is listed
+levels       N/A     no macro is a hardened block
+faults       N/A     no project fault is listed
+record       N/A     first record: 18 figures written to runs/signoff.csv
 ============ ======= ===================================================================
 
 The following table gives the worst path of each mode and corner, from the
@@ -550,3 +564,44 @@ the shorter bank input logic of section 7.
 Paths that touch the SRAMs rest on their typical-only views, and the
 power and IR drop figures rest on the SRAM powers of the plan. All of
 these figures are estimates.
+
+13 Slew on the routed wires of run16
+====================================
+
+The electrical check counts 3,753 pins over the 0.32 ns slew limit at SS on
+run16. Their nets were read from the final database (own scripts on
+6_final.odb and 6_final.spef, outside the repository). Two kinds of net
+hold nearly all of them.
+
+- Wide buffer trees. 76 nets of more than 50 loads carry 2,574 of the
+  pins. Repair at placement buffers a net until its slew fits, and with no
+  fanout bound one buffer may keep 100 to 200 loads in a small area. The
+  worst, net31405, is driven by a BUFx10 with 200 loads within a 32 um
+  span. Its pin load alone gives 303 ps at the buffer's output, so any wire
+  breaks the limit; routed with 114 um of wire, it reaches 492 ps. Of the 76 nets, 30
+  hang off the units' reset registers and the rest off select and control
+  logic.
+- Lengthened nets. Of the 258 nets with a slew miss, 120 are routed over
+  twice the span of their pins. The worst pin, place28105/A, is on a
+  two-pin net whose pins lie 54 um apart and whose route is 208 um long,
+  which gives 690 ps. Over all 51,565 signal nets that span 5 um or more,
+  the median of routed length over span is 1.07, and 205 nets of two or
+  three pins are routed over twice their span. They lie where the first
+  round of detailed routing left violations.
+
+The first kind can be fixed before routing, with a fanout bound for the
+resizer alone and a margin on slew and load at global routing.
+The second kind goes away only with detailed routing run to its end.
+
+14 Routing on from round 0 (stopped)
+====================================
+
+detailed_route can read a routed database and go on from its wires. It was
+tried on run16's first-round database in a copy of the run (6 threads,
+jemalloc as the allocator), beside the sign-off run. It repeated pin access
+(7 minutes) and track assignment, reported three pins with no access point
+(DRT-1231, for example u_tile_table.command_queue[860]'s D input), and
+reached 10% of its first round in 5 minutes at 29.1 GB. That is the pace
+and size of a fresh round, so reading the routed database saves no time.
+The run was stopped at that point to keep memory for the sign-off run, and
+nothing of it is kept in the flow.

@@ -29,3 +29,4 @@ route_full_run16_hold,2026-12-21,clock tree and hold repair,-226.0,-112379,1.4,,
 route_full_run16_global,2026-12-21,global route and repair,-302.5,-463191,0.6,0,,,,
 route_full_run16_route,2026-12-21,detailed route (one round) and fill,,,,,114541,,178729,
 route_full_run16_final,2026-12-21,final stage on extracted wires (SS setup; FF hold),-374.8,-826853,-13.2,,,,178729,
+route_full_run16_signoff,2026-12-21,sign-off in every group and mode (SIGNOFF OPEN; SS setup and FF hold; router check markers),-374.8,-822200,-13.2,,89892,24960,,1.44

@@ -29,9 +29,10 @@ The first pass to GDS is run16 (runs/route_full.rst): the committed flow
 from synthesis on an empty build folder, through the clock tree, global
 routing (no overflow, 2.21 m of wire), one round of detailed routing
 (114,541 violations), the final stage, the GDS and the views, and then the
-sign-off in both modes at SS, TT and FF. One round was all the pass's
-time allowed, so the layout keeps the violations of that round, and the
-checks that read its wires fail. Sign-off judged the rest: the function,
+sign-off in both modes at SS, TT and FF, whose verdict is SIGNOFF OPEN
+and whose figures are recorded in `runs/signoff.csv`. One round was all the
+pass's time allowed, so the layout keeps the violations of that round, and
+the checks that read its wires fail. Sign-off judged the rest: the function,
 equivalence, gate-level, crossing, placement, grid, power and IR drop
 checks pass, and setup at SS misses by 374.8 ps, mostly on the bank SRAM
 write data, hold at FF by 13.2 ps, with slew, clock skew at the port
@@ -69,7 +70,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Setup and hold after the clock tree | 0 ps | setup -57.2 ps, TNS -11.0 ns; hold +5.4 ps (SS and FF, placement parasitics) | run9 in backend_first |
 | Global routing | no overflow | 0 after 13 extra rounds, 2.21 m of wire (run16, fenced placement); 18 rounds and 2.37 m for run11 | route_full (run16) |
 | Setup on global-route parasitics | 0 ps | -302.5 ps, TNS -463 ns, hold +0.6 ps after repair (run16); -235.2 ps in run15; -420.6 ps on run9's placement (run11) | route_full (run16) |
-| Detailed routing | no violation | 114,541 violations after one round (run16), the only round finished in the pass's time | route_full (run16) |
+| Detailed routing | no violation | 114,541 violations after one round (run16), the only round finished in the pass's time; sign-off's own router check finds 89,892 markers and 19,639 shorts, and no open net | route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
@@ -81,7 +82,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT share | <= 25% of cells | 7.1% of 178,729 cells in the final database | route_full (run16) |
 | Static IR drop | <= 3% per rail | 1.03% VDD, 1.44% VSS at 0.133 W of workload power, sign-off's analysis (estimate: the SRAM powers of the plan) | route_full (run16) |
 | Bench, coverage, mutants, gate-level bench, equivalence | pass | pass in run16's sign-off (lines 99.6%, branches 99.0%, mutants 90% and 100%); the rtl check fails on register correspondence | route_full (run16) |
-| Sign-off modes func and shift | SIGNOFF PASS | not signed off: rtl, slack, electrical, clocks, drc and lvs open; routing, goals, faults, record and levels had not reported when the pass was recorded | route_full (run16) |
+| Sign-off modes func and shift | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open; figures recorded in `runs/signoff.csv` | route_full (run16) |
 | CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 52 minutes, with the sign-off of run16 running beside it (clean clone of 662390d, empty HOME) | CI dry run |
 
 ## Tools
