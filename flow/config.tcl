@@ -152,6 +152,11 @@ set supply_layers    {M8 M9}
 
 set place_density    0.60
 
+# Fanout bound for the resizer alone; the SDC sets none. Trees buffered to the
+# slew limit only left 76 nets of 50 to 200 loads, which held two thirds of
+# run16's routed slew misses (runs/route_full, section 13)
+set repair_fanout    32
+
 # Merge region south of the middle of the bank row
 set merge_width      90.0
 set merge_depth      45.0
@@ -228,6 +233,10 @@ set clock_ndr_spacing  {M4:M7 2*}
 # (runs/backend_first, section 7).
 set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5-M7 0.05}
 set route_rounds      30
+
+# Slew and load are repaired here with room for what detailed routing adds
+set route_slew_margin 20
+set route_cap_margin  20
 
 # ----------------------------------------------------------------------
 # Detailed routing

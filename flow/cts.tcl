@@ -20,6 +20,7 @@ source flow/stitch.tcl
 read_sdc $::env(FUNC_SDC)
 set_parasitic_rc
 apply_dont_use
+set_max_fanout $repair_fanout [current_design]
 unset_case_analysis [get_ports $scan_enable]
 
 # ----------------------------------------------------------------------

@@ -13,6 +13,7 @@ read_db $out/2_floorplan.odb
 read_sdc $::env(FUNC_SDC)
 set_parasitic_rc
 apply_dont_use
+set_max_fanout $repair_fanout [current_design]
 
 # The flow leaves the scan enable free, so that the resizer buffers its net
 # and shift paths get repair. Sign-off holds it in each mode, and so do the

@@ -15,6 +15,7 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_parasitic_rc
 apply_dont_use
+set_max_fanout $repair_fanout [current_design]
 
 # ----------------------------------------------------------------------
 # Global routing
@@ -63,13 +64,17 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Hold again on routed parasitics; setup is left to the placed and clock
-# tree stages, where repair is much cheaper. The scan enable is free for
-# repair_design, which leaves a net held by case analysis unbuffered: its
-# slew reached 0.66 ns at FF in run15's sign-off.
+# Setup, slew and load again on routed parasitics, then hold. Slew and load
+# keep a margin for the wires that detailed routing lengthens. The scan
+# enable is free for repair_design, which leaves a net held by case analysis
+# unbuffered: its slew reached 0.66 ns at FF in run15's sign-off.
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -repair_tns $setup_repair_share \
+  -max_iterations $setup_repair_iterations
+unset_case_analysis [get_ports $scan_enable]
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_buffers]
