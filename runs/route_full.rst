@@ -590,8 +590,8 @@ hold nearly all of them.
   round of detailed routing left violations.
 
 The first kind can be fixed before routing, with a fanout bound for the
-resizer alone and a margin on slew and load at global routing.
-The second kind goes away only with detailed routing run to its end.
+resizer alone and a margin on slew and load at global routing (section
+15). The second kind goes away only with detailed routing run to its end.
 
 14 Routing on from round 0 (stopped)
 ====================================
@@ -605,3 +605,58 @@ reached 10% of its first round in 5 minutes at 29.1 GB. That is the pace
 and size of a fresh round, so reading the routed database saves no time.
 The run was stopped at that point to keep memory for the sign-off run, and
 nothing of it is kept in the flow.
+
+15 run17: fanout bound and repair at global routing
+===================================================
+
+run17 repeats run16 from placement with two flow changes, judged at global
+routing:
+
+- Every repair stage gives the resizer a fanout bound of 32
+  (set_max_fanout in the flow's sessions only). The SDC sets none, and the
+  sign-off limits judge slew and load but not fanout.
+- Global routing repairs slew and load with 20% of margin, and then setup
+  (bounded as after the clock tree), before hold.
+
+Synthesis and floorplan are run16's, taken over by their stamps. All stages
+ran at 8 threads. The following table compares the two runs stage by stage.
+
+================== ============================= =============================
+Stage              run16                         run17
+================== ============================= =============================
+3_place            -144.0 ps, TNS -94,980 ps,     -93.9 ps, TNS -77,160 ps,
+                   167,153 cells, 1,355 s         170,378 cells, 1,649 s
+4_cts              -225.7 ps, TNS -114,393 ps,    -68.2 ps, TNS -39,416 ps,
+                   1,376 s                        594 s
+4_hold             -226.0 ps, hold +1.4 ps        -76.0 ps, hold +2.0 ps
+5_global, first    -305.7 ps, TNS -530,784 ps     -229.2 ps, TNS -168,358 ps
+route
+5_global, end      -302.5 ps, TNS -463,191 ps,    -132.8 ps, TNS -59,673 ps,
+                   hold +0.6 ps, 2,105 s          hold -21.1 ps, 2,961 s
+Slew / load misses 317 / 2                        108 / 1
+at global routing
+Largest net        200 pins                       33 pins
+================== ============================= =============================
+
+At placement the resizer now buffers 960 nets for fanout, and adds 11,222
+buffers in all against 14,557 (fewer of them for load and long wires). Its
+setup repair starts lower (-373.3 ps against -321.3 ps) but ends higher.
+The clock tree stage gains the most: its setup repair starts at -228.1 ps
+and ends at -68.6 ps, where run16's stopped at -229.1 ps. Global routing
+needed 12 extra rounds for no overflow (13 in run16), with 1.9% more wire
+(2,251,515 um). Its repair fixed 631 slew and 36 load misses with the
+margin (1,120 buffers in 599 nets), took setup from -113.3 to -107.5 ps
+(TNS from -142 ns to -46 ns at the repaired endpoints), and fixed 616 hold
+misses with 607 buffers.
+
+Two new faults show at the end of the stage. The worst setup path now
+passes two hold buffers (HB4, 110 and 128 ps) that hold repair put on the
+read buffer's write data ahead of the branch to the class beat register,
+so hold repair on the SRAM input costs setup on the other branch. Hold
+ends at -21.1 ps at FF on a shift path (read buffer write data to the scan
+input of a class beat register behind a read-gate clone), after
+legalization and the incremental route moved the clock leaves that hold
+repair had judged at +10.0 ps. Both belong to the routed-database repair
+stage of the next pass.
+
+The flow of run17 is the committed flow from this point.

@@ -30,3 +30,6 @@ route_full_run16_global,2026-12-21,global route and repair,-302.5,-463191,0.6,0,
 route_full_run16_route,2026-12-21,detailed route (one round) and fill,,,,,114541,,178729,
 route_full_run16_final,2026-12-21,final stage on extracted wires (SS setup; FF hold),-374.8,-826853,-13.2,,,,178729,
 route_full_run16_signoff,2026-12-21,sign-off in every group and mode (SIGNOFF OPEN; SS setup and FF hold; router check markers),-374.8,-822200,-13.2,,89892,24960,,1.44
+route_full_run17_place,2026-12-21,placement with the resizer's fanout bound of 32,-93.9,-77160,23.9,,,23384,170378,
+route_full_run17_hold,2026-12-21,clock tree and hold repair,-76.0,-41391,2.0,,,,,
+route_full_run17_global,2026-12-21,global route with setup repair and slew and load margins,-132.8,-59673,-21.1,0,,,,

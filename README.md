@@ -39,7 +39,9 @@ write data, hold at FF by 13.2 ps, with slew, clock skew at the port
 registers and register correspondence also open. `signoff/pending` lists every
 check that has not passed, with its figure. An earlier pass, run15, went
 the same way from run14's hold database; its sign-off was cut off when its
-machine stopped.
+machine stopped. run17 then gave the resizer a fanout bound and repaired
+setup at global routing, which took setup on global-route parasitics from
+-302.5 ps to -132.8 ps; its flow is the committed one.
 
 ## RTL freeze
 
@@ -67,9 +69,9 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Hold at sign-off | 0 ps | -13.2 ps at FF (24 endpoints, 61 ps in all), +8.8 ps at TT, +15.7 ps at SS, in both modes | route_full (run16) |
 | Placed WNS at SS (ideal clocks) | no worse than -45 ps | -3.6 ps; -115.5 ps after the clock tree, before its repair | place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
-| Setup and hold after the clock tree | 0 ps | setup -57.2 ps, TNS -11.0 ns; hold +5.4 ps (SS and FF, placement parasitics) | run9 in backend_first |
+| Setup and hold after the clock tree | 0 ps | setup -76.0 ps, TNS -41.4 ns; hold +2.0 ps after hold repair (SS and FF, placement parasitics); run16 -226.0 ps | route_full (run17) |
 | Global routing | no overflow | 0 after 13 extra rounds, 2.21 m of wire (run16, fenced placement); 18 rounds and 2.37 m for run11 | route_full (run16) |
-| Setup on global-route parasitics | 0 ps | -302.5 ps, TNS -463 ns, hold +0.6 ps after repair (run16); -235.2 ps in run15; -420.6 ps on run9's placement (run11) | route_full (run16) |
+| Setup on global-route parasitics | 0 ps | -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | route_full (run17, run16) |
 | Detailed routing | no violation | 114,541 violations after one round (run16), the only round finished in the pass's time; sign-off's own router check finds 89,892 markers and 19,639 shorts, and no open net | route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
