@@ -660,3 +660,73 @@ repair had judged at +10.0 ps. Both belong to the routed-database repair
 stage of the next pass.
 
 The flow of run17 is the committed flow from this point.
+
+16 run17 to the routed database, with a timing sign-off
+========================================================
+
+run17 went on from its global route (section 15) with one round of detailed
+routing at 10 threads, the final stage and the views, in the same way as
+run16 (`ROUTE_ITERATIONS=1` until round 0 had written its database, then
+`ROUTE_ITERATIONS=1 ROUTE_FROM_ROUND=0 make route final views`). The round
+took 46 minutes, against 65 for run16, at the same peak of 47.8 GB, and
+left 117,625 violations (run16: 114,541):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 117625.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1356      0    517      0    146      0    108      0
+   EOL                  0   5928      0   1706      0   1039      0    215      0     74      0    142
+   Metal Spacing      742   2374      0   5502      0    830      0   1332      0   3722      0    430
+   Recheck             28  10656      0   7313      0   2177      0    710      0    255      0     23
+   Short                0   8849    328  16142    139   1546     82    648    125    911    244    351
+   eolKeepOut           0  28341      0   4668      0   5249      0   1158      0   1194      0    325
+   [INFO DRT-0267] cpu time = 07:11:47, elapsed time = 00:46:26, memory = 44346.71 (MB), peak = 47821.93 (MB)
+   Total wire length = 1946840 um.
+   Total number of vias = 2471698.
+
+An earlier start of the same round was stopped 20 minutes in by a memory
+guard left over from section 14, and was started again.
+
+The sign-off command then ran its timing, electrical, clocks and lvs checks
+on run17 (`signoff run signoff/scc.toml -D flow=build/run17 --only
+slack,electrical,clocks,lvs --out build/so17_timing -j 8`), without
+--record, so runs/signoff.csv keeps run16's figures. The following table
+compares those checks with run16's whole run.
+
+===================== ========================================= =========================================
+Item                  run16 (whole run)                         run17 (these checks)
+===================== ========================================= =========================================
+Setup, func, SS       -374.8 ps; 9,549 of 49,086 endpoints,     -204.3 ps; 5,753 endpoints, -184.7 ns
+                      -822.2 ns
+Output setup, SS      -121.1 ps; 110 of 749 outputs             -59.8 ps; 48 outputs
+Setup, func, TT       -90.8 ps; 231 endpoints                   -3.6 ps; 1 endpoint
+Setup, func, FF       +51.1 ps                                  +104.6 ps
+Hold, FF, both modes  -13.2 ps; 24 endpoints, 61 ps in all      -24.1 ps; 80 endpoints, 554 ps in all
+Hold, SS and TT       +15.7 ps, +8.8 ps                         +9.5 ps, +1.4 ps
+Slew, SS / TT / FF    3,753 / 2,046 / 2,206 pins over 0.32 ns   218 / 127 / 111 pins
+Load                  7 pins                                    2 pins
+lvs shorts            3,161                                     3,717
+===================== ========================================= =========================================
+
+The worst setup path at SS is the one that global routing showed: two hold
+buffers on the read buffer's write data, put there for the SRAM input, sit
+ahead of the branch to a class beat register (-204.3 ps). The next are the
+decoder's fill select into the bank SRAM write data (-203.0 ps) and the
+decoder's grant register (-191.0 ps). Hold now misses at 80 endpoints at FF,
+all on scan inputs behind read-gate clones, by up to 24.1 ps. The flow's own
+final stage, on its own extraction, gave the same worst figures (-204.29 ps
+at SS, -24.14 ps at FF).
+
+The project's own checks (the commands of scripts/signoff.sh, each on
+run17's final database) all pass: 8 chains of 2,892 to 2,893 flops shift,
+every control output is known after reset, SLVT is 8.6% of 182,610 cells,
+utilization is 53.3%, and the clock reaches the registers and SRAMs
+between 384.8 and 560.3 ps at SS (spread 175.5 ps, against 212.2 ps in
+run16) and between 256.0 and 373.9 ps at FF.
+
+The clocks check had not reported when this record was written, because
+it waits for the run's serial audit sessions. Paths that touch the SRAMs
+rest on their typical-only views, so their figures are estimates.
+Routing, drc and the other checks were not run on run17, and run17's
+layout keeps the violations of its single round.

@@ -33,3 +33,6 @@ route_full_run16_signoff,2026-12-21,sign-off in every group and mode (SIGNOFF OP
 route_full_run17_place,2026-12-21,placement with the resizer's fanout bound of 32,-93.9,-77160,23.9,,,23384,170378,
 route_full_run17_hold,2026-12-21,clock tree and hold repair,-76.0,-41391,2.0,,,,,
 route_full_run17_global,2026-12-21,global route with setup repair and slew and load margins,-132.8,-59673,-21.1,0,,,,
+route_full_run17_route,2026-12-22,detailed route (one round) and fill,,,,,117625,,,
+route_full_run17_final,2026-12-22,final stage on extracted wires (SS setup; FF hold),-204.3,-185864,-24.1,,,,182610,
+route_full_run17_signoff_timing,2026-12-22,sign-off slack electrical clocks and lvs only (SS setup; FF hold),-204.3,-184700,-24.1,,,,,

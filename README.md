@@ -41,7 +41,10 @@ check that has not passed, with its figure. An earlier pass, run15, went
 the same way from run14's hold database; its sign-off was cut off when its
 machine stopped. run17 then gave the resizer a fanout bound and repaired
 setup at global routing, which took setup on global-route parasitics from
--302.5 ps to -132.8 ps; its flow is the committed one.
+-302.5 ps to -132.8 ps. After one round of detailed routing, the sign-off's
+timing checks on run17 give -204.3 ps at SS and 218 slew misses, against
+-374.8 ps and 3,753 for run16, with hold at FF worse (-24.1 ps); the other
+checks were not run on run17. Its flow is the committed one.
 
 ## RTL freeze
 
@@ -65,8 +68,8 @@ that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.125 GHz (0.888 ns) | sign-off setup WNS -374.8 ps at SS (9,549 endpoints, TNS -822 ns; outputs -121.1 ps), -90.8 ps at TT (231 endpoints), +51.1 ps at FF, on one round of routing | route_full (run16) |
-| Hold at sign-off | 0 ps | -13.2 ps at FF (24 endpoints, 61 ps in all), +8.8 ps at TT, +15.7 ps at SS, in both modes | route_full (run16) |
+| Clock | 1.125 GHz (0.888 ns) | sign-off setup WNS -204.3 ps at SS (5,753 endpoints, TNS -185 ns; outputs -59.8 ps), -3.6 ps at TT (1 endpoint), +104.6 ps at FF, in a timing-only sign-off run of run17; -374.8 ps at SS in run16's whole run; both on one round of routing | route_full (run17, run16) |
+| Hold at sign-off | 0 ps | -24.1 ps at FF (80 scan inputs, 554 ps in all), +1.4 ps at TT, +9.5 ps at SS, in both modes (run17); -13.2 ps at FF in run16 | route_full (run17, run16) |
 | Placed WNS at SS (ideal clocks) | no worse than -45 ps | -3.6 ps; -115.5 ps after the clock tree, before its repair | place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
 | Setup and hold after the clock tree | 0 ps | setup -76.0 ps, TNS -41.4 ns; hold +2.0 ps after hold repair (SS and FF, placement parasitics); run16 -226.0 ps | route_full (run17) |
