@@ -343,8 +343,9 @@ Stage                     Time      Result
                                     hold +0.63 ps
 5_route                   65 min    one round, 114,541 violations (below)
 6_final                   499 s     setup -374.8 ps at SS, hold -13.2 ps at FF
-6_gds, 6_image            44 s, 41 s
-6_view_SS, _TT, _FF       185 s each or so
+6_gds                     44 s
+6_image                   41 s
+6_view_SS, _TT, _FF       185 s     each, about
 ========================= ========= =============================================
 
 Global routing ended with no overflow and 2,209,826 um of wire. Repair on
@@ -630,11 +631,9 @@ Stage              run16                         run17
                    1,376 s                        594 s
 4_hold             -226.0 ps, hold +1.4 ps        -76.0 ps, hold +2.0 ps
 5_global, first    -305.7 ps, TNS -530,784 ps     -229.2 ps, TNS -168,358 ps
-route
 5_global, end      -302.5 ps, TNS -463,191 ps,    -132.8 ps, TNS -59,673 ps,
                    hold +0.6 ps, 2,105 s          hold -21.1 ps, 2,961 s
-Slew / load misses 317 / 2                        108 / 1
-at global routing
+Slew / load, GR    317 / 2                        108 / 1
 Largest net        200 pins                       33 pins
 ================== ============================= =============================
 
