@@ -706,6 +706,9 @@ Hold, SS and TT       +15.7 ps, +8.8 ps                         +9.5 ps, +1.4 ps
 Slew, SS / TT / FF    3,753 / 2,046 / 2,206 pins over 0.32 ns   218 / 127 / 111 pins
 Load                  7 pins                                    2 pins
 lvs shorts            3,161                                     3,717
+Port skew, SS         69.3 ps; 194 of 2,153 port registers      70.7 ps; 73 of 2,155
+Port skew, TT / FF    58.2 ps (63) / 57.1 ps (43)               62.5 ps (41) / 57.6 ps (40)
+Clock slew, TT        188.2 ps on 23 pins                       190.6 ps on 19 pins
 ===================== ========================================= =========================================
 
 The worst setup path at SS is the one that global routing showed: two hold
@@ -724,8 +727,10 @@ utilization is 53.3%, and the clock reaches the registers and SRAMs
 between 384.8 and 560.3 ps at SS (spread 175.5 ps, against 212.2 ps in
 run16) and between 256.0 and 373.9 ps at FF.
 
-The clocks check had not reported when this record was written, because
-it waits for the run's serial audit sessions. Paths that touch the SRAMs
+The checks took 84 minutes, the clocks check last, since it waits for
+the serial audit sessions. Port skew is about where it was, with fewer port
+registers over the limit, because the tree and its gated branches are
+built as in run16. Paths that touch the SRAMs
 rest on their typical-only views, so their figures are estimates.
 Routing, drc and the other checks were not run on run17, and run17's
 layout keeps the violations of its single round.
