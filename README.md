@@ -88,7 +88,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Static IR drop | <= 3% per rail | 1.03% VDD, 1.44% VSS at 0.133 W of workload power, sign-off's analysis (estimate: the SRAM powers of the plan) | route_full (run16) |
 | Bench, coverage, mutants, gate-level bench, equivalence | pass | pass in run16's sign-off (lines 99.6%, branches 99.0%, mutants 90% and 100%); the rtl check fails on register correspondence | route_full (run16) |
 | Sign-off modes func and shift | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open; figures recorded in `runs/signoff.csv` | route_full (run16) |
-| CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 52 minutes, with the sign-off of run16 running beside it (clean clone of 662390d, empty HOME) | CI dry run |
+| CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 46 minutes, with detailed routing of run17 running beside it (clean clone of 8437496, empty HOME) | CI dry run |
 
 ## Tools
 
