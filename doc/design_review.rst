@@ -392,3 +392,172 @@ the tile class register to the bank write data now the worst path
 vertical edge above the decoder (GRT-0229, usage beyond the counter's
 range), where the 1,024 steered nets rise (finding 27). The RTL, the
 steering check and its case were taken out again (*scc Run route_bankrow*).
+
+4 Review of the bank read gating by reader
+==========================================
+
+The change gates the bank read data by reader instead of selecting them at
+the reader. For each bank pair the arbiter registers which reader it served
+(merge_owner from the merge read, encoder_owner from each encoder lane's
+grant), and in the next cycle it gives the merge and each encoder lane the
+OR over the pairs of the pair's word gated by that register. The merge's S3
+register takes the merge word directly. The encoder takes the record of
+position p from lane p modulo ENCODE_LANES, and its land_bank register is
+gone. The change was made to lower the wire demand under the middle of the
+bank row, where global routing overflows at half reserve (*scc Run
+route_bankrow*, section 8). It was reviewed on its own RTL against Spec 5,
+6.1, 7.1 and 9.
+
+A pair serves one access per cycle, and a reader asks for one pair per
+cycle, so each owner column holds at most one set bit and the gated word of
+a reader is exactly the word of the pair that it read. An encoder lane
+serves positions l and l + ENCODE_LANES, but asks only for the lowest of
+them that is pending, so at most one position per lane is granted in a
+cycle. Position l + 2 can therefore never land in the same cycle as position
+l, and every packet word that the encoder writes is gated by land_mask,
+which holds only granted positions. An uncompressed tile has only positions
+0 and 1 pending, one on each lane. A request that loses its pair leaves both
+its owner bit and its land_mask bit low, and the position stays pending.
+Neither reader relies on an SRAM holding its output. Both capture the word
+in the cycle after the read, before a decoder write in that cycle can change
+the macro's output. The encoder captures on its gated clock, which runs in
+the cycle after every grant, because a grant needs a valid tile context and
+that holds the encoder's busy flag high. The merge's S4 forward select is
+one-hot, so the zero that now reaches s4_bank_word for a quad forwarded at
+distance 2, 3 or 4 is never selected. The owner registers reset with the
+arbiter's reset register, in the same cycle as the merge's and the
+encoder's, and after a reset every slot is free, so no pair can be read
+until a fill has gone through L2. scan_enable holds every chip enable low,
+and the owner registers shift like any other flip-flop. The change alters no
+stage, issue rule or grant, so the forward distances, the result at S5
+within 8 cycles, the quad rate and 16/L per tile stand, and neither the
+function in the specification nor the reference model changes.
+
+On timing the change shortens the select. In a synthesis with the committed
+script, timed at SS with ideal clocks and no wire, the path from an SRAM
+output to s4_bank_word went from four gates (AND2, OR3, OA211, BUF) arriving
+at 399.6 ps to two (AO22, OA21) at 316.7 ps. The path to the encoder's
+buffer_data went from 572.6 ps through nine gates to 575.1 ps through eight,
+and from the select register it went from 499.4 ps (land_bank) to 469.2 ps
+(encoder_owner). Each owner register drives its 256 gates through an
+inverter and two levels of BUFx2, and the select reaches the gates at
+170.6 ps for the merge and 148.0 ps for a lane, ahead of the SRAM data at
+239.8 ps. Copies like the merge's kept copies of s4_source are not needed,
+because this path ends at the S3 register and lies outside the same-pixel
+loop. Synthesis gave 170,925 cells (40,320 um2) against 175,980
+(40,707 um2) before the change. These figures rest on the SRAMs' typical
+view and on no wire, so they are estimates.
+
+The review found no fault of function. The following table lists its three
+findings, all on the physical side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 34 7 30 17
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 28
+     - The gates are not placed beside the banks, so the change does not
+       alter what enters the merge region
+     - The placement fence takes a cell into the merge when most of its
+       neighbours on nets of up to 24 pins are merge cells. With the gated
+       OR ending at s4_bank_word, all 1,024 bank output nets of the
+       synthesized RTL reach a cell labelled as merge, and 2,948 of their
+       3,072 sinks are merge cells, the encoder lanes' gates included
+       (before the change 867 nets, and 1,674 of 3,176 sinks, with 1,502 on
+       encoder cells). Global placement therefore fences every reader's
+       gates south of the middle of the row. The nets that enter merge
+       cells from other cells or macros are 2,086 against 2,089 before, and
+       the nets from merge cells to encoder cells 834 against 830.
+     - serious
+     - The change is kept, because the probe that this finding asked for
+       showed less demand. run25's placement of this RTL ended the probe
+       with 33,711 overflow against 41,460, and 6,978 vertical under the
+       middle of the row against 13,530. The arbiter's comment that each
+       bank is gated beside its macros was taken out.
+     - global routing probe of run25 against run24 (*scc Run
+       route_channels*)
+   * - 29
+     - Gating beside the banks would send more words along the row, not
+       fewer
+     - Before the change one 256-bit word left each pair. With a gate per
+       reader beside each pair, the merge's and both lanes' words leave it,
+       768 wires at two lanes and 1,280 at four, against the 256 read nets
+       of the channel table in Spec 9, whose south edge is already 7% over.
+       Chained along the row instead, 768 wires cross every pair. Above the
+       macros only M6 runs east and west, with 1,312 tracks over the
+       84.0 um row and 656 at half reserve. Below it they join the band
+       south of the row, which already overflows (6,799 horizontal and
+       14,431 vertical on run18b). At four lanes the chain carries 1,280
+       wires against the 1,024 bank words that it replaces.
+     - minor
+     - No RTL change, because the placement decides where the gates sit.
+       Spec 9's count of 256 read nets per pair holds only while the gates
+       sit with their readers, which finding 28 shows is the case now.
+     - counting from Spec 9 and the kit's track pitches; the probe of
+       finding 28
+   * - 30
+     - The S3 bank register is not in the channel
+     - Spec 5.1 and 10 register the bank data at S3 in the channel beside the
+       banks. The RTL has one 256-bit register, s4_bank_word, after the
+       select or the gated OR, and it keeps its merge name, so the fence
+       places it south of the middle of the row, before and after the
+       change. The SRAM output thus travels from the pair to the merge
+       within S3.
+     - minor
+     - Spec 5.1 and 10 now say that S3 registers the bank word south of
+       the row, after the gated OR. The zero-wire slack of 538.2 ps leaves
+       room for that wire.
+     - placed setup at SS into s4_bank_word on this RTL, not yet read
+
+The function bench ran on the change with
+``signoff run signoff/scc.toml --only lock,design,bench --out build/review_bench``
+and passed lock, design and all 12 bench runs, with quad_rate_pct 100,
+tile_encode_cycles 8, encode_lanes 2 and hit_latency_max 6. The same 12
+runs, built the same way without the check from the RTL before the change
+(14e41c0), printed the same lines apart from simulation speed, the figures
+included. A check of the gated words was bound into the top
+(``bind scc scc_read_check``) and kept outside the repository. It rebuilt
+the old selects from the same signals, the S3 word as bank_read_data of
+bank_of(quad), and each position's bank as land_bank did, registered on the
+encoder's gate enable. It then compared the merge word at S3, the S4
+forward result old_word, and every packet word written with land_write, and
+it checked that each owner column had at most one bit set. Its runner
+builds the bench with Verilator, using the options and the cell models of
+the bench check's own build, at 4 make jobs, and runs the 12 plusargs one
+at a time. All 12 runs passed with no mismatch. They compared 111,215 merge words at
+S3, 113,825 S4 words (1,928, 302 and 382 forwarded at distances 2, 3 and 4)
+and 347,856 packet words in 33,706 landings (4,051 of class one, 12,545 of
+class two, 17,110 uncompressed). The runs met a merge read and an encoder
+request on the same pair 2,571 times, an encoder grant beside a merge read
+on another pair 7,135 times, both lanes granted 27,477 times, a lane granted
+with positions l and l + 2 pending 14,880 times, a lane request lost 3,863
+times, a merge read and a merge write in one cycle 93,977 times and a
+decoder write on a pair read in the cycle before 1,555 times. The check
+failed on two broken copies of the RTL in a scratch folder, in all 12 runs
+of each. Taking the merge owner from the merge read or the merge write gave
+104 owner and 16 data mismatches among the first ten printed per run, and
+swapping the lanes' owner bits gave 120 packet word mismatches of all three
+classes. The bench itself also failed every run of both. With ENCODE_LANES
+at 4 in a scratch copy the check and the bench passed all 12 runs.
+tile_encode_cycles was then 6, both with and without the change, which
+misses the 16/L of Spec 7.1 at four lanes. That miss is older than this
+change and is not one of its findings. The synthesis and timing figures
+above come from ``yosys -c flow/synth.tcl`` on both RTLs, then OpenROAD at
+2 threads on each netlist with the SS libraries, a clock of 888 ps, 25 ps of
+uncertainty, late derates of 1.05 on cells and 1.10 on the SRAMs,
+scan_enable held at 0, and the fence's own labelling with its configured 24
+pins and 8 rounds.
+
+Not run: placement, global routing, the probe that findings 28 and 29 call
+for, placed or routed timing, coverage, mutants, gate-level simulation,
+equivalence, the scan shift and four-state scripts. The earliest merge read
+after a reset in the bench came in the 58th cycle after the reset ended,
+because the first quad after a reset misses, and an encoder read needs a
+resident tile as well. The owner registers' first cycles after reset are
+therefore covered by the argument above alone.

@@ -259,7 +259,7 @@ S0     0      fragment port; the quad is captured by the port register
 S1     1      tile lookup in the tile table; misses and quads of a filling,
               evicting or replaying slot go to the hold queue
 S2     2      issue: forwarding check and bank pair read, or read skipped
-S3     3      bank data registered in the channel beside the banks
+S3     3      bank word of the merge read registered south of the row
 S4     4      forward select, stencil test and operation, candidate values;
               pass mask registered into the result port register
 S5     5      fold; result_valid, result_tag and result_pass leave the block
@@ -564,7 +564,7 @@ Core area                   79,550 um2
 
 The eight 256x128 banks form one row across the middle of the die, below a band about
 15 um deep that holds the port registers. Each staging bank faces its pointer
-bank across a channel about 12 um wide, which holds the bank-side registers.
+bank across a channel about 12 um wide.
 The merge datapath lies south of the middle of the row, with its forward
 multiplexers beside test and operation. The read-return buffers stand along
 the south edge below it, with the decoder beside them. The write buffers stand
@@ -630,8 +630,10 @@ L2 read, L2 write 480 ps         383 ps
 register port     445 ps         418 ps
 ================= ============== ==============
 
-An SRAM read costs about 240 ps after derating, so bank data are registered in
-the channel at S3 before test and operation. Every stage must fit about 800 ps
+An SRAM read costs about 240 ps after derating, so bank data are registered at
+S3 before test and operation. Each bank's word is gated by a registered flag
+of the reader that it served, and each reader takes the OR of the four gated
+words, which is shorter than a 4:1 select after the bank number. Every stage must fit about 800 ps
 at the slow corner. The same-pixel loop is S4 then S5 then the forward
 multiplexer back into S4, two stages of about 800 ps with one register
 between them, and it is the hardest path of the block. SLVT cells are limited

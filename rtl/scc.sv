@@ -158,7 +158,8 @@ module scc
   logic [1:0]        merge_write_bank;
   logic [7:0]        merge_write_address;
   logic [255:0]      merge_write_data;
-  logic [3:0][255:0] bank_read_data;
+  logic [255:0]                   merge_read_data;
+  logic [ENCODE_LANES-1:0][255:0] encoder_read_data;
 
   // Encoder bank reads
   logic [ENCODE_LANES-1:0]       encoder_read_valid;
@@ -488,7 +489,7 @@ module scc
     .read_valid          (merge_read_valid),
     .read_bank           (merge_read_bank),
     .read_address        (merge_read_address),
-    .bank_read_data      (bank_read_data),
+    .read_data           (merge_read_data),
     .write_valid         (merge_write_valid),
     .write_bank          (merge_write_bank),
     .write_address       (merge_write_address),
@@ -528,7 +529,8 @@ module scc
     .decoder_write_address (decoder_write_address),
     .decoder_write_data    (decoder_write_data),
     .decoder_write_grant   (decoder_write_grant),
-    .bank_read_data        (bank_read_data),
+    .merge_read_data       (merge_read_data),
+    .encoder_read_data     (encoder_read_data),
     .forced_request        (forced_request)
   );
 
@@ -553,7 +555,7 @@ module scc
     .read_bank           (encoder_read_bank),
     .read_address        (encoder_read_address),
     .read_grant          (encoder_read_grant),
-    .bank_read_data      (bank_read_data),
+    .read_data           (encoder_read_data),
     .beat_valid          (encoder_beat_valid),
     .beat_address        (encoder_beat_address),
     .beat_data           (encoder_beat_data),

@@ -29,7 +29,8 @@ module scc_bank_arbiter
   input  logic [ENCODE_LANES-1:0][255:0]  decoder_write_data,
   output logic [ENCODE_LANES-1:0]         decoder_write_grant,   // combinational, same cycle
 
-  output logic [3:0][255:0]               bank_read_data,        // macro outputs, {pointer, staging}
+  output logic [255:0]                    merge_read_data,       // {pointer, staging}, the cycle after the read
+  output logic [ENCODE_LANES-1:0][255:0]  encoder_read_data,
   output logic                            forced_request         // a request has waited 16 cycles
 );
 
@@ -41,6 +42,9 @@ module scc_bank_arbiter
 
   logic [BANKS-1:0][ENCODE_LANES-1:0] encoder_bank_grant;
   logic [BANKS-1:0][ENCODE_LANES-1:0] decoder_bank_grant;
+  logic [BANKS-1:0][255:0]            bank_read_data;
+  logic [BANKS-1:0]                   merge_owner;
+  logic [BANKS-1:0][ENCODE_LANES-1:0] encoder_owner;
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
 
@@ -140,6 +144,32 @@ module scc_bank_arbiter
     assign encoder_bank_grant[b] = encoder_grant;
     assign decoder_bank_grant[b] = decoder_grant;
 
+    // Reader of the word out next cycle
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        merge_owner[b]   <= 1'b0;
+        encoder_owner[b] <= '0;
+      end else begin
+        merge_owner[b]   <= merge_read_here;
+        encoder_owner[b] <= encoder_grant;
+      end
+    end
+
+  end
+
+  // ----------------------------------------------------------------------
+  // Read data by reader
+  // ----------------------------------------------------------------------
+
+  always_comb begin
+    merge_read_data   = '0;
+    encoder_read_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      merge_read_data |= {256{merge_owner[b]}} & bank_read_data[b];
+      for (int l = 0; l < ENCODE_LANES; l++) begin
+        encoder_read_data[l] |= {256{encoder_owner[b][l]}} & bank_read_data[b];
+      end
+    end
   end
 
   // ----------------------------------------------------------------------

@@ -24,7 +24,7 @@ module scc_encoder
   output logic [ENCODE_LANES-1:0][1:0]    read_bank,
   output logic [ENCODE_LANES-1:0][7:0]    read_address,
   input  logic [ENCODE_LANES-1:0]         read_grant,
-  input  logic [3:0][255:0]               bank_read_data,
+  input  logic [ENCODE_LANES-1:0][255:0]  read_data,
 
   output logic                            beat_valid,
   output logic [27:0]                     beat_address,
@@ -354,7 +354,6 @@ module scc_encoder
   logic                       buffer_start;
 
   logic [3:0]                 land_mask;
-  logic [3:0][1:0]            land_bank;
   logic [1:0]                 land_buffer;
   logic [1:0]                 land_class;
   logic [3:0][255:0]          land_record;
@@ -366,27 +365,23 @@ module scc_encoder
 
   assign buffer_start = reader_claim;
 
-  // Banks of the positions read in this cycle
+  // Positions read in this cycle
   always_ff @(posedge clk) begin
     if (reset) begin
       land_mask   <= '0;
-      land_bank   <= '0;
       land_buffer <= '0;
       land_class  <= '0;
     end else begin
       land_mask   <= granted;
       land_buffer <= reader_buffer;
       land_class  <= reader_class;
-      for (int position = 0; position < 4; position++) begin
-        land_bank[position] <= bank_of(quad_of(reader_wide, reader_packet, 2'(position)));
-      end
     end
   end
 
   // Records of the returning quads, placed at their packet words
   always_comb begin
     for (int position = 0; position < 4; position++) begin
-      land_record[position] = record_of(land_class, bank_read_data[land_bank[position]]);
+      land_record[position] = record_of(land_class, read_data[position % ENCODE_LANES]);
     end
     for (int w = 0; w < 16; w++) begin
       case (land_class)

@@ -23,7 +23,7 @@ module scc_merge
   output logic              read_valid,
   output logic [1:0]        read_bank,
   output logic [7:0]        read_address,
-  input  logic [3:0][255:0] bank_read_data,  // {pointer word, staging word} of each bank, the cycle after the read
+  input  logic [255:0]      read_data,       // {pointer word, staging word}, the cycle after the read
   output logic              write_valid,
   output logic [1:0]        write_bank,
   output logic [7:0]        write_address,
@@ -231,7 +231,7 @@ module scc_merge
     if (reset) begin
       s4_bank_word <= '0;
     end else begin
-      s4_bank_word <= bank_read_data[bank_of(s3_fields.quad)];
+      s4_bank_word <= read_data;
     end
   end
 
