@@ -55,3 +55,12 @@ route_bankrow_run22_place,2026-12-22,placement with the read buffers flush with 
 route_bankrow_run22_probe,2026-12-22,global route probe of run22's placement at half reserve (five extra rounds),,,,36670,,,,
 route_bankrow_run23_place,2026-12-22,placement of the committed flow from an empty build folder on a new machine (ideal clocks),-42.8,-3202,25.4,,,23054,166867,
 route_bankrow_run23_hold,2026-12-22,hold repair of the committed flow from an empty build folder on a new machine (placement parasitics; SS setup; SS and FF hold),-69.9,-17971,8.3,,,,173409,
+route_channels_run24_place,2026-12-22,placement of commit 14e41c0 from an empty build folder (ideal clocks),-42.8,-3202,25.4,,,23054,166867,
+route_channels_run24_probe,2026-12-22,global route probe of run24's placement at half reserve (five extra rounds),,,,41460,,,,
+route_channels_run25_place,2026-12-22,placement with the bank read data gated by reader (ideal clocks),-97.7,-41550,24.6,,,22696,162330,
+route_channels_run25_probe,2026-12-22,global route probe of run25's placement at half reserve (five extra rounds),,,,33711,,,,
+route_channels_run26_place,2026-12-22,placement with the bank channels left without rows (ideal clocks; rejected),-376.9,-406520,24.7,,,23561,170479,
+route_channels_run26_probe,2026-12-22,global route probe of run26's placement at half reserve (one extra round; five stopped on GRT-0229),,,,124721,,,,
+route_channels_run27_place,2026-12-22,placement of run25's RTL with run26's channels (ideal clocks; rejected),-321.0,-532359,24.8,,,23152,164648,
+route_channels_run27_probe,2026-12-22,global route probe of run27's placement at half reserve (one extra round; five stopped on GRT-0229),,,,114313,,,,
+route_channels_run24_probe1,2026-12-22,global route probe of run24's placement at half reserve (one extra round),,,,87851,,,,

@@ -64,6 +64,19 @@ the block overflows, was stopped. The clock tree now moves gates and port
 register leaves toward the mean arrival and stitches the scan chains by
 clock leaf (runs/clock_balance.rst, before routing).
 
+A tally of the nets that cross the bank row's south edge (run24, which
+repeats run21) showed 1,441 bank SRAM nets, 434 L2 read nets and 1,898 logic
+nets there, and the channels between the banks holding logic of every unit
+(runs/route_channels.rst). Taking the rows out of the channels made the
+overflow and placed timing much worse (run26), so the channels keep them.
+The bank read data are now gated at each bank by a registered flag of the
+reader that it served and ORed per reader, in place of the merge's 4:1 and
+the encoder's four position selects (design review, section 4). That took
+the overflow at half reserve from 41,460 to 33,711 and the vertical overflow
+under the middle of the row from 13,530 to 6,978, with 5,055 fewer cells
+after synthesis, and placed setup from -42.8 ps to -97.7 ps on paths away
+from the bank read data (run25).
+
 The repair stage on the routed database (`make repair`, off until its
 detailed routing has run once) took run17 to -163.8 ps at SS and +3.5 ps of
 hold at FF, up to the global route of the touched nets, whose wires are
@@ -93,16 +106,16 @@ that rest on the SRAMs' typical-only timing views are estimates.
 |---|---|---|---|
 | Clock | 1.125 GHz (0.888 ns) | sign-off setup WNS -204.3 ps at SS (5,753 endpoints, TNS -185 ns; outputs -59.8 ps), -3.6 ps at TT (1 endpoint), +104.6 ps at FF, in a timing-only sign-off run of run17; -374.8 ps at SS in run16's whole run; both on one round of routing | route_full (run17, run16) |
 | Hold at sign-off | 0 ps | -24.1 ps at FF (80 scan inputs, 554 ps in all), +1.4 ps at TT, +9.5 ps at SS, in both modes (run17); -13.2 ps at FF in run16 | route_full (run17, run16) |
-| Placed WNS at SS (ideal clocks) | no worse than -45 ps | -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | route_bankrow, place_gate_enables |
+| Placed WNS at SS (ideal clocks) | no worse than -45 ps | -97.7 ps, TNS -41.6 ns (run25, bank read data gated by reader, worst paths elsewhere); -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | route_channels, route_bankrow, place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
 | Setup and hold after the clock tree | 0 ps | setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | route_bankrow (run21), route_full (run17) |
-| Global routing | no overflow at half of each layer kept | 41,460 after five extra rounds, 2.23 m of wire (run21, 24 um decoder channel, placement without clock tree); 53,815 on run18b, 53,368 on run17's placement; run16 had none after 13 rounds at reserves of 0.05 to 0.3 | route_bankrow (run21, run18b, run17), route_full (run16) |
+| Global routing | no overflow at half of each layer kept | 33,711 after five extra rounds, 2.18 m of wire (run25, bank read data gated by reader, placement without clock tree); 41,460 after five extra rounds, 2.23 m of wire (run21, 24 um decoder channel, placement without clock tree); 53,815 on run18b, 53,368 on run17's placement; run16 had none after 13 rounds at reserves of 0.05 to 0.3 | route_channels (run25), route_bankrow (run21, run18b, run17), route_full (run16) |
 | Setup on global-route parasitics | 0 ps | -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | route_full (run17, run16) |
 | Detailed routing | no violation | 114,541 violations after one round (run16), the only round finished in the pass's time; sign-off's own router check finds 89,892 markers and 19,639 shorts, and no open net | route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
-| Cells | about 150,000 | 146,173 synthesized without buffers and ties, with every flop kept apart (ceiling 150,000); 166,867 placed (run21) | synth_flop_names, route_bankrow |
+| Cells | about 150,000 | 146,173 synthesized without buffers and ties, with every flop kept apart (ceiling 150,000) before the bank read gating, which removed 5,055 more; 162,330 placed (run25), 166,867 before it (run21) | synth_flop_names, route_bankrow, route_channels |
 | Utilization at floorplan | 53% | 53.0% on the core fixed at RTL freeze; 53.3% in run16's final database | floorplan stage, frozen RTL |
 | Scan | eight balanced chains | 8 chains of 2,892 to 2,893 flops, each shifts in the final netlist | route_full (run16) |
 | Clock insertion (project's report) | reported; sign-off's clocks check judges the port registers | 367.3 to 579.6 ps at SS, 243.8 to 372.5 ps at FF, on extracted wires | route_full (run16) |
@@ -169,7 +182,7 @@ stage.
 | `model/` | Murphi models of the tile protocol and the merge pipeline |
 | `doc/` | specification, interface, integration notes, verification, models and design review |
 | `runs/` | runs table and run records |
-| `scripts/` | CI steps, `make signoff`, and the project's own checks (floorplan, scan shift, four-state, SLVT share, clock report) |
+| `scripts/` | CI steps, `make signoff`, the project's own checks (floorplan, scan shift, four-state, SLVT share, clock report), and the routing probes (global route with cut lines, first detailed rounds, congestion and cut tallies) |
 | `tests/` | reference-model unit bench and the failing cases of the project's own checks |
 
 ## Known gaps
