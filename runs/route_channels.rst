@@ -14,10 +14,11 @@ all global-route probes at 4, on a new machine with an empty build folder.
 Run         Change                               Stages
 =========== ==================================== =============================
 run24       none (commit 14e41c0)                placement, probe with cut
-                                                 lines, first detailed round
+                                                 lines, two detailed rounds
                                                  (section 5)
 run25       bank read data gated by reader (RTL) placement, probe with cut
-                                                 lines
+                                                 lines, tree, hold repair,
+                                                 probe (section 6)
 run26       bank channels without rows or taps   placement, probe
 run27       run25's RTL with run26's channels    placement, probe
 =========== ==================================== =============================
@@ -170,16 +171,59 @@ M2 holds 46,062 of them, most at the cell pins (end-of-line keep-out
 23,824), and M3 18,233. M4 to M7, which carry the overflow of the guides,
 hold 16,617. The entry into a full detailed route, a first round below about
 20,000, is therefore not met by reserves alone, and no layer's reserve can
-be lowered on this evidence. The violations of route.drc were not yet
-placed on the layout, so whether the M2 violations lie in the overflowing
-regions or spread over the dense logic is not known. The router went on
-into its second round (section 6).
+be lowered on this evidence from one round.
 
-6 Not checked
+The router's second round, 24 minutes long, took the count to 17,816:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    104      0     85      0    152      0     46      0
+   EOL                  0   1056      0     80      0     97      0     33      0     45      0     13
+   Metal Spacing      381    351      0   1120      0     84      0    204      0    188      0    101
+   Recheck              4    646      0    442      0     46      0      0      0      0      0      0
+   Short                0    955      3   4364      0    129      2     56      4    227      1    593
+   eolKeepOut           0   5187      0    275      0    307      0    157      0    247      0     30
+
+The following table places the 17,816 violations of route.drc on the die,
+50 um wide and 40 um high a region, north row first.
+
+.. code-block:: text
+
+   y 200     10     19     34     62     64     10      1     30      0
+   y 160    125    465    272    342    388     67    196    115      3
+   y 120    145    667    156     97    271     44    779    311      0
+   y  80    325    597    594   1209   1727   1280    742    344     13
+   y  40    424    599    459    481    523    775    444    184      2
+   y   0    408    348     72    414    519    466    194      0      0
+
+The densest regions are under the bank row (x = 150 to 300 um, y = 80 to
+120 um, 4,216), where the guides overflowed most. Of the 17,816, 6,687 touch
+a supply net. 4,322 are M3 shorts against the supply, spread over the whole
+die, at the via stacks that join the M2 rails to the M9 straps, and 5,187
+are end-of-line keep-outs on M2 at the cell pins. The router thus clears
+most of what the guides overflow within two rounds, and what stays is pin
+access on M2 and the stacks on M3. Detailed routing still enters only at
+zero overflow, and these figures judge the next reserves and placements.
+
+6 Tree and hold repair of run25
+===============================
+
+run25's tree and hold repair ran (commit 577a845's RTL, 8 threads):
+setup after hold repair is -172.1 ps (TNS -52.1 ns, against -69.9 ps and
+-18.0 ns on run21) on the encoder's read request through the bank grant into
+the SRAM addresses, launched by the encoder's gated clock at 515.8 ps and
+captured by the SRAM clock at 433.0 ps, and hold is +8.5 ps, with chains of
+2,895 to 2,896 flops. A probe of run25's hold database, with the tree and
+hold buffers in, ended with 39,788 overflow (M6 15,793, M4 10,167), against
+48,770 on run23's. Its global-route stage was not started, because it
+cannot end while the block overflows (*scc Run route_bankrow*, section 9).
+
+7 Not checked
 =============
 
-The second detailed round of the probe was still running when this record
-was written.
+The detailed probe ran on run24's placement without a clock tree or timing
+repair, and only two rounds of it ran, so convergence to zero is not shown.
 
 No probe reached zero overflow, so the detailed router has not routed a
 placement to the end at half reserve. Each figure comes from one placement,

@@ -64,3 +64,7 @@ route_channels_run26_probe,2026-12-22,global route probe of run26's placement at
 route_channels_run27_place,2026-12-22,placement of run25's RTL with run26's channels (ideal clocks; rejected),-321.0,-532359,24.8,,,23152,164648,
 route_channels_run27_probe,2026-12-22,global route probe of run27's placement at half reserve (one extra round; five stopped on GRT-0229),,,,114313,,,,
 route_channels_run24_probe1,2026-12-22,global route probe of run24's placement at half reserve (one extra round),,,,87851,,,,
+route_channels_run24_drt1,2026-12-22,first detailed round on run24's probe guides at half reserve (no clock tree),,,,,88836,,,
+route_channels_run24_drt2,2026-12-22,second detailed round on run24's probe guides at half reserve (no clock tree),,,,,17816,,,
+route_channels_run25_hold,2026-12-22,hold repair of run25 (placement parasitics; SS setup; SS and FF hold),-172.1,-52060,8.5,,,,168701,
+route_channels_run25_hold_probe,2026-12-22,global route probe of run25's hold database at half reserve (five extra rounds),,,,39788,,,,
