@@ -25,7 +25,8 @@ run27       run25's RTL with run26's channels    placement, probe
 
 The probe is scripts/gr_probe.tcl. It reads a placed database, routes it
 with the flow's layers and reserves and five extra rounds (PROBE_ROUNDS),
-and lists every net whose guide on a vertical layer crosses a given line,
+and lists every net whose guide crosses a given line on a layer of the
+crossing direction,
 with its pins, driver, SRAMs, ports and the units of its named cells.
 scripts/cut_tally.py counts that list, and scripts/congestion_map.py tallies
 the router's congestion report as before. run24's placement equals run21's
@@ -148,11 +149,34 @@ the SRAM address and on the ingress skid register, and its TNS is 38 ns
 worse than run24's. With one extra round, run27 also routed better than
 run26 (114,313 against 124,721). The change is kept.
 
+Vertical cut lines on run25's probe then counted the horizontal wires that
+remain, as the following table gives.
+
+====================================== ===== ====== ============ ===== ===== =====
+Cut line (x, y range in um)            Nets  On a   L2 read nets M2    M4    M6
+                                             bank
+                                             SRAM
+====================================== ===== ====== ============ ===== ===== =====
+channel of pair 1 (180, 104 to 188)    1,175 428    177          485   531   372
+channel of pair 2 (226, 104 to 188)    1,214 327    0            650   531   308
+over the row middle (203, 104 to 188)  614   392    0            6     10    603
+decoder channel (157, 0 to 50)         599   0      11           317   267   111
+under the row (203, 60 to 104)         1,208 388    0            497   496   327
+====================================== ===== ====== ============ ===== ===== =====
+
+Over the middle of the row only M6 is free, and 603 nets cross there,
+against 656 tracks at half reserve over the 84 um of the bank macros. 392 of
+them are bank SRAM nets, read or write bits on their way along the row,
+whose pins lie 20 um or more apart in x. How many of them are read bits was
+not counted. The pair 1 channel also carries 177 L2 read nets sideways on their
+way from the north pins to the read buffers.
+
 5 First detailed round at half reserve
 ======================================
 
-scripts/drt_probe.tcl ran the detailed router on run24's probe (41,460
-overflow, no clock tree) at 8 threads, to measure what the router makes of
+scripts/drt_probe.tcl ran two rounds of the detailed router
+(PROBE_ROUNDS=1) on run24's probe (41,460 overflow, no clock tree) at 8
+threads, to measure what the router makes of
 guides at half reserve. Its first round took 22 minutes with a peak of
 26.4 GB and ended with 88,836 violations, against 114,000 to 118,000 for the
 guides of run16 and run17 at reserves of 0.05 to 0.3:

@@ -39,18 +39,18 @@ def main():
             by_cut[row["cut"]][kind(row)] += 1
             for layer in row["layer"].split("/"):
                 layers[row["cut"]][layer] += 1
-            y0, y1 = float(row["y0"]), float(row["y1"])
-            height = y1 - y0
-            spans[row["cut"]]["pins within 20 um in y" if height < 20
-                              else "pins 20 to 80 um apart in y" if height < 80
-                              else "pins over 80 um apart in y"] += 1
+            for axis in "xy":
+                extent = float(row[axis + "1"]) - float(row[axis + "0"])
+                spans[row["cut"]][f"pins within 20 um in {axis}" if extent < 20
+                                  else f"pins 20 to 80 um apart in {axis}" if extent < 80
+                                  else f"pins over 80 um apart in {axis}"] += 1
     if not rows:
         sys.exit("cut_tally.py: no crossings in " + sys.argv[1])
     for cut, counts in by_cut.items():
         total = sum(counts.values())
         print(f"{cut}: {total} nets")
         print("  layers: " + ", ".join(f"{l} {n}" for l, n in sorted(layers[cut].items())))
-        for span, n in spans[cut].most_common():
+        for span, n in sorted(spans[cut].items()):
             print(f"  {span:32s} {n:6d}")
         for name, n in counts.most_common(25):
             print(f"  {name:60s} {n:6d}")

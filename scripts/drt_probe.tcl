@@ -6,6 +6,7 @@
 # with PROBE_WRITE_DB=1:
 #   PROBE_OUT=build/probe/run24 PROBE_ROUNDS=1 \
 #   openroad -no_init -threads 8 -exit scripts/drt_probe.tcl
+# PROBE_ROUNDS is the router's last round counted from 0, so 1 runs two.
 # The router's log gives the violations of each round by rule and layer, and
 # route.drc lists those of the last round.
 

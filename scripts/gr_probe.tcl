@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------
 # Run from the repository root:
 #   PROBE_DB=build/flow/3_place.odb PROBE_OUT=build/probe/run24 \
-#   PROBE_CUTS="row_bottom 150 300 100" \
+#   PROBE_CUTS="row_bottom h 150 300 100" \
 #   openroad -no_init -threads 4 -exit scripts/gr_probe.tcl
 #
 # The probe routes every net with the flow's layers and reserves, with no
@@ -16,11 +16,13 @@
 #   probe.guide     the route guides
 #   probe.odb       the routed database, with PROBE_WRITE_DB=1, for
 #                   scripts/drt_probe.tcl
-#   cuts.csv        for each cut line, every net whose guide on a vertical
-#                   layer crosses it: layer, pin count, driver, macros and
-#                   ports and units touched, and the box of its pins
-# A cut is "name x0 x1 y" in micrometres: the horizontal line at y from x0
-# to x1, crossed by vertical wires.
+#   cuts.csv        for each cut line, every net whose guide crosses it on
+#                   a layer of the crossing direction: layer, pin count,
+#                   driver, macros, ports and units touched, and the box of
+#                   its pins
+# A cut is "name h x0 x1 y", the horizontal line at y from x0 to x1 that
+# vertical wires cross, or "name v y0 y1 x", the vertical line at x from y0
+# to y1 that horizontal wires cross, in micrometres.
 
 source flow/config.tcl
 source flow/kit.tcl
@@ -34,8 +36,8 @@ set out $::env(PROBE_OUT)
 file mkdir $out
 set rounds [expr {[info exists ::env(PROBE_ROUNDS)] ? $::env(PROBE_ROUNDS) : 5}]
 set cuts   [expr {[info exists ::env(PROBE_CUTS)] ? $::env(PROBE_CUTS) : {}}]
-if {[llength $cuts] % 4 != 0} {
-  utl::error FLW 91 "PROBE_CUTS needs four fields a cut, got: $cuts"
+if {[llength $cuts] % 5 != 0} {
+  utl::error FLW 91 "PROBE_CUTS needs five fields a cut, got: $cuts"
 }
 
 read_libraries [list $timing_corner]
@@ -67,29 +69,37 @@ proc um {dbu} {
 }
 
 set tech [ord::get_db_tech]
-set vertical {}
+set crossing [dict create h {} v {}]
 foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getDirection] eq "VERTICAL"} {
-    lappend vertical [$layer getName]
+  if {[$layer getType] eq "ROUTING"} {
+    dict lappend crossing [expr {[$layer getDirection] eq "VERTICAL" ? "h" : "v"}] [$layer getName]
   }
 }
 
 set csv [open $out/cuts.csv w]
 puts $csv "cut,net,layer,pins,driver,driver_master,macros,ports,units,x0,y0,x1,y1"
 set crossings 0
-foreach {name x0 x1 y} $cuts {
-  set cx0 [ord::microns_to_dbu $x0]
-  set cx1 [ord::microns_to_dbu $x1]
-  set cy  [ord::microns_to_dbu $y]
+foreach {name direction from to at} $cuts {
+  if {$direction ni {h v}} {
+    utl::error FLW 95 "Cut $name has direction $direction, not h or v."
+  }
+  set from [ord::microns_to_dbu $from]
+  set to   [ord::microns_to_dbu $to]
+  set at   [ord::microns_to_dbu $at]
   foreach net [$block getNets] {
     set layers {}
     foreach guide [$net getGuides] {
       set layer [[$guide getLayer] getName]
-      if {[lsearch -exact $vertical $layer] < 0} {
+      if {[lsearch -exact [dict get $crossing $direction] $layer] < 0} {
         continue
       }
       set box [$guide getBox]
-      if {[$box yMin] < $cy && [$box yMax] > $cy && [$box xMax] > $cx0 && [$box xMin] < $cx1} {
+      if {$direction eq "h"} {
+        set across [expr {[$box yMin] < $at && [$box yMax] > $at && [$box xMax] > $from && [$box xMin] < $to}]
+      } else {
+        set across [expr {[$box xMin] < $at && [$box xMax] > $at && [$box yMax] > $from && [$box yMin] < $to}]
+      }
+      if {$across} {
         if {[lsearch -exact $layers $layer] < 0} {
           lappend layers $layer
         }
