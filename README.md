@@ -131,7 +131,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Workload power at TT | reported | 94.8 mW with the gate enables as frozen: cells 51.4 mW (clock 21.0 mW), SRAMs 43.4 mW from their typical-only Liberty (estimate); the gates' extra open cycles cost about 1.1 mW | power_workload (run17) |
 | Bench, coverage, mutants, gate-level bench, equivalence | pass | pass in run16's sign-off (lines 99.6%, branches 99.0%, mutants 90% and 100%); the rtl check fails on register correspondence in run16 and passes on the synthesized netlist once flops stay apart | route_full (run16), synth_flop_names |
 | Sign-off modes func and shift | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open; figures recorded in `runs/signoff.csv` | route_full (run16) |
-| CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 48 minutes, placement at 12 threads with a flow run of 8 threads beside it (clean clone of 91ec2d3, empty HOME) | CI dry run |
+| CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 29 minutes, placement at 12 threads with a tree run and a detailed-routing probe of 8 threads each beside it (clean clone of d940a64, empty HOME) | CI dry run |
 
 ## Tools
 
