@@ -402,6 +402,9 @@ mutants caught      26 of 30     27 of 30     28 of 30
 control mutants     14 of 20     20 of 20     18 of 20
 =================== ============ ============ ============
 
+The RTL with the bank read data gated by reader (commit 577a845) gives the
+same figures in both draws, with the same survivors.
+
 Before the tests below were added, the same commands on the testbench of
 commit e546e21 caught 26 of 30 and 17 of 20 in the seed 2 draw, and the
 default draw gave the figures above, as in run16's sign-off.
