@@ -539,6 +539,13 @@ decrement (seed 2)                      burst, and the slot only looks idle
                                         runs with seeds 4 to 24 reach it.
 =============================== ======= =====================================
 
+The two ingress mutants of the table are each caught by one of the repeat
+run's six gap runs only, the first location set with the gap after the
+third quad and the second with the gap after the fifth, where a hit returns
+9 cycles after its acceptance (seed 2 draw on commit 577a845, cycles 3044
+and 3079). A change to the repeat run's stimulus ahead of those runs can
+lose either catch.
+
 The gate-level check, ``signoff run signoff/scc.toml --only gatesim`` on
 run17's synthesized and final netlists, passes all 24 runs with this
 testbench (546 s).
