@@ -18,7 +18,8 @@ run24       none (commit 14e41c0)                placement, probe with cut
                                                  (section 5)
 run25       bank read data gated by reader (RTL) placement, probe with cut
                                                  lines, tree, hold repair,
-                                                 probe (section 6)
+                                                 probe, detailed round
+                                                 (section 6)
 run26       bank channels without rows or taps   placement, probe
 run27       run25's RTL with run26's channels    placement, probe
 =========== ==================================== =============================
@@ -242,6 +243,21 @@ captured by the SRAM clock at 433.0 ps, and hold is +8.5 ps, with chains of
 hold buffers in, ended with 39,788 overflow (M6 15,793, M4 10,167), against
 48,770 on run23's. Its global-route stage was not started, because it
 cannot end while the block overflows (*scc Run route_bankrow*, section 9).
+
+The detailed probe then ran on that probe's guides, with the tree and the
+hold buffers in, at 8 threads. Its first round took 35 minutes with a peak
+of 47.8 GB, which went into swap, and left 82,198 violations against
+run24's 88,836, in the same classes:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    646      0   1539      0    671      0    220      0
+   EOL                  0      0   3359      0    431      0    230      0    227      0    198      0    135
+   Metal Spacing      564      0   1063      0   2534      0    387      0   1290      0   3742      0    486
+   Recheck             18      0  11342      0   7589      0   2741      0    860      0    145      0     15
+   Short                0      2   3150     68   6835     35   1860    233    737    163   1113     66    726
+   eolKeepOut           0      0  21354      0   1153      0   1198      0   1376      0   1551      0    145
 
 7 Not checked
 =============

@@ -81,7 +81,8 @@ run24's guides at half reserve, without a clock tree, left 88,836 and then
 stacks on M3, so the router clears most of what the guides overflow. After
 the tree and hold repair run25 gives -172.1 ps (TNS -52.1 ns) on the
 encoder's read request into the SRAM addresses, +8.5 ps of hold, and 39,788
-overflow at half reserve.
+overflow at half reserve, and a first detailed round on those guides left
+82,198 violations.
 
 The repair stage on the routed database (`make repair`, off until its
 detailed routing has run once) took run17 to -163.8 ps at SS and +3.5 ps of
