@@ -262,8 +262,10 @@ run24's 88,836, in the same classes:
 7 Not checked
 =============
 
-The detailed probe ran on run24's placement without a clock tree or timing
-repair, and only two rounds of it ran, so convergence to zero is not shown.
+The detailed probes ran two rounds on run24's placement, without a clock
+tree or timing repair, and one on run25's tree-built database, so
+convergence to zero is not shown. The second round of run25's probe was
+still running when this record was written.
 
 No probe reached zero overflow, so the detailed router has not routed a
 placement to the end at half reserve. Each figure comes from one placement,
