@@ -18,7 +18,7 @@ run24       none (commit 14e41c0)                placement, probe with cut
                                                  (section 5)
 run25       bank read data gated by reader (RTL) placement, probe with cut
                                                  lines, tree, hold repair,
-                                                 probe, detailed round
+                                                 probe, two detailed rounds
                                                  (section 6)
 run26       bank channels without rows or taps   placement, probe
 run27       run25's RTL with run26's channels    placement, probe
@@ -259,13 +259,27 @@ run24's 88,836, in the same classes:
    Short                0      2   3150     68   6835     35   1860    233    737    163   1113     66    726
    eolKeepOut           0      0  21354      0   1153      0   1198      0   1376      0   1551      0    145
 
+The second round, 40 minutes long, took the count to 14,403, against
+17,816 on run24, with 4,527 M3 shorts and 3,822 M2 end-of-line keep-outs
+the largest classes:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    106      0     71      0    126      0     25      0
+   EOL                  0    735      0     78      0     75      0     35      0     32      0      9
+   Metal Spacing      332    153      0   1083      0     54      0    164      0    206      0     60
+   Recheck              4    495      0    391      0     50      0      0      0      0      0      0
+   Short                0    294      1   4527      0     84      2     40      2    207      2    255
+   eolKeepOut           0   3822      0    242      0    279      0    144      0    202      0     15
+
 7 Not checked
 =============
 
-The detailed probes ran two rounds on run24's placement, without a clock
-tree or timing repair, and one on run25's tree-built database, so
-convergence to zero is not shown. The second round of run25's probe was
-still running when this record was written.
+The detailed probes ran two rounds each, on run24's placement without a
+clock tree or timing repair and on run25's tree-built database, so
+convergence to zero is not shown, and the violations of run25's probe were
+not placed on the die.
 
 No probe reached zero overflow, so the detailed router has not routed a
 placement to the end at half reserve. Each figure comes from one placement,

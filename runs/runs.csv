@@ -69,3 +69,4 @@ route_channels_run24_drt2,2026-12-22,second detailed round on run24's probe guid
 route_channels_run25_hold,2026-12-22,hold repair of run25 (placement parasitics; SS setup; SS and FF hold),-172.1,-52060,8.5,,,,168701,
 route_channels_run25_hold_probe,2026-12-22,global route probe of run25's hold database at half reserve (five extra rounds),,,,39788,,,,
 route_channels_run25_hold_drt1,2026-12-22,first detailed round on the probe guides of run25's hold database at half reserve,,,,,82198,,,
+route_channels_run25_hold_drt2,2026-12-22,second detailed round on the probe guides of run25's hold database at half reserve,,,,,14403,,,

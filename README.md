@@ -81,8 +81,8 @@ run24's guides at half reserve, without a clock tree, left 88,836 and then
 stacks on M3, so the router clears most of what the guides overflow. After
 the tree and hold repair run25 gives -172.1 ps (TNS -52.1 ns) on the
 encoder's read request into the SRAM addresses, +8.5 ps of hold, and 39,788
-overflow at half reserve, and a first detailed round on those guides left
-82,198 violations.
+overflow at half reserve, and two detailed rounds on those guides left
+82,198 and then 14,403 violations.
 
 The repair stage on the routed database (`make repair`, off until its
 detailed routing has run once) took run17 to -163.8 ps at SS and +3.5 ps of
@@ -118,7 +118,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Setup and hold after the clock tree | 0 ps | setup -172.1 ps, TNS -52.1 ns, hold +8.5 ps after hold repair, 2,207 hold buffers (run25, bank read data gated by reader); setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | route_channels (run25), route_bankrow (run21), route_full (run17) |
 | Global routing | no overflow at half of each layer kept | 33,711 after five extra rounds, 2.18 m of wire (run25, bank read data gated by reader, placement without clock tree); 41,460 after five extra rounds, 2.23 m of wire (run21, 24 um decoder channel, placement without clock tree); 53,815 on run18b, 53,368 on run17's placement; run16 had none after 13 rounds at reserves of 0.05 to 0.3 | route_channels (run25), route_bankrow (run21, run18b, run17), route_full (run16) |
 | Setup on global-route parasitics | 0 ps | -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | route_full (run17, run16) |
-| Detailed routing | no violation | 88,836 then 17,816 violations after two rounds on the guides of run24 at half reserve (probe without clock tree); 114,541 violations after one round (run16), the only round finished in the pass's time; sign-off's own router check finds 89,892 markers and 19,639 shorts, and no open net | route_channels (run24), route_full (run16) |
+| Detailed routing | no violation | 82,198 then 14,403 violations after two rounds on the guides of run25's tree-built database at half reserve, 88,836 then 17,816 on run24's placement (probes); 114,541 violations after one round (run16), the only round finished in the pass's time; sign-off's own router check finds 89,892 markers and 19,639 shorts, and no open net | route_channels (run25, run24), route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
