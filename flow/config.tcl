@@ -109,14 +109,18 @@ set rail_width       0.018
 set rail_pitch       0.54
 
 # M9 straps alternate between VDD and VSS every 2.84 um, so that every macro
-# and every channel between macros holds one of each. A via stack down to the
-# rails takes at most four cuts across a strap, which keeps its footprint on
-# M3 to M8 to 0.4 um however wide the strap.
+# and every channel between macros holds one of each (at a pitch of 11.36 um
+# the 8 um channels of the bank row lose one supply, PDN-0179). A via stack
+# down to the rails takes one cut across a strap. With four, each stack
+# column blocked 0.4 um of M3 to M7 every 2.84 um; global routing of run25's
+# hold database at half reserve then overflowed by 39,788, and by 33,214 with
+# one cut, with 14% more of M3 free, while the placed drop estimate at 0.2
+# input activity rose from 4.69% to 6.04% at 0.376 W (runs/route_grid)
 set strap_width      1.2
 set strap_spacing    1.64
 set strap_pitch      5.68
 set strap_offset     2.84
-set stack_columns    4
+set stack_columns    1
 
 # Narrow M8 straps run between a VDD and a VSS rail, clear of the stacks
 set mesh_width       0.12
@@ -249,7 +253,6 @@ set hold_buffers     {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP
 # ----------------------------------------------------------------------
 
 set clock_route_layers {M4 M7}
-set clock_ndr_spacing  {M4:M7 2*}
 
 # Track reserve for the detailed router, layer by layer, from the general
 # default of half of each layer. Reserves of 0.05 to 0.3 gave zero overflow
@@ -259,8 +262,9 @@ set clock_ndr_spacing  {M4:M7 2*}
 set route_adjustments {M2-M7 0.5}
 
 # Extra rounds take 2 to 3 minutes each while the block overflows at this
-# reserve, so the stage stops after ten and its report shows where
-set route_rounds      10
+# reserve, so the stage stops after five, as the probes of
+# runs/route_channels did, and its report shows where
+set route_rounds      5
 
 # Slew and load are repaired here with room for what detailed routing adds
 set route_slew_margin 20

@@ -27,30 +27,23 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# Clock nets above the leaves keep double spacing
-create_ndr -name clock_spacing -spacing $clock_ndr_spacing
-set ndr [[ord::get_db_block] findNonDefaultRule clock_spacing]
-set trunk_nets 0
+# No net keeps a double-spacing rule. While the block overflows at these
+# reserves, the router takes the rule off ten clock nets at a time and
+# starts its extra rounds again, so with the 1,093 clock nets above the
+# leaves under the rule the stage did not end (runs/route_bankrow, section
+# 9). The probes that measure the block route without it.
+set cleared 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    $net setNonDefaultRule $ndr
-    incr trunk_nets
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
 }
-utl::info FLW 40 "Double spacing on $trunk_nets clock nets above the leaves."
+utl::info FLW 40 "No spacing rule on $cleared nets that had one."
 
-# A run that still overflows goes on, so that its congestion report shows
-# where; detailed routing then starts only once the report is read
+# A run that still overflows goes on, and its congestion report shows
+# where. The detailed router took run25's guides at this reserve from
+# 82,198 violations to 14,403 in two rounds (runs/route_channels)
 global_route -congestion_iterations $route_rounds -congestion_report_file $out/5_congestion.rpt \
   -allow_congestion -verbose
 write_db $out/5_global_first.odb
@@ -69,7 +62,10 @@ report_worst_slack -min
 # keep a margin for the wires that detailed routing lengthens. The scan
 # enable is free for repair_design, which leaves a net held by case analysis
 # unbuffered: its slew reached 0.66 ns at FF in run15's sign-off.
-global_route -start_incremental
+# Each call of the router sets its round count and its congestion setting
+# afresh, so the incremental calls repeat them: without them the last call
+# would stop on the overflow left at this reserve
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
@@ -81,7 +77,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 set_dont_use [get_lib_cells $hold_buffers]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/5_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_congestion_repair.rpt
 
 # ----------------------------------------------------------------------
 # Reports
