@@ -270,6 +270,12 @@ set route_rounds      5
 set route_slew_margin 20
 set route_cap_margin  20
 
+# Setup and hold repair on global-route parasitics. While the block
+# overflows at this reserve, the router's incremental update during setup
+# repair stopped the stage (GRT-0228, an edge usage of 65,535 in run28), so
+# setup and hold are repaired at placement and on the routed database only
+set route_timing_repair 0
+
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------

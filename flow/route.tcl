@@ -58,23 +58,26 @@ report_tns
 report_wns
 report_worst_slack -min
 
-# Setup, slew and load again on routed parasitics, then hold. Slew and load
-# keep a margin for the wires that detailed routing lengthens. The scan
-# enable is free for repair_design, which leaves a net held by case analysis
-# unbuffered: its slew reached 0.66 ns at FF in run15's sign-off.
-# Each call of the router sets its round count and its congestion setting
-# afresh, so the incremental calls repeat them: without them the last call
-# would stop on the overflow left at this reserve
+# Slew and load again on routed parasitics, then setup and hold where the
+# settings ask for them. Slew and load keep a margin for the wires that
+# detailed routing lengthens. The scan enable is free for repair_design,
+# which leaves a net held by case analysis unbuffered: its slew reached
+# 0.66 ns at FF in run15's sign-off. Each call of the router sets its round
+# count and its congestion setting afresh, so the incremental calls repeat
+# them: without them the last call would stop on the overflow left at this
+# reserve.
 global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-set_case_analysis 0 [get_ports $scan_enable]
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -repair_tns $setup_repair_share \
-  -max_iterations $setup_repair_iterations
-unset_case_analysis [get_ports $scan_enable]
-unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use [get_lib_cells $hold_buffers]
+if {$route_timing_repair} {
+  set_case_analysis 0 [get_ports $scan_enable]
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin -repair_tns $setup_repair_share \
+    -max_iterations $setup_repair_iterations
+  unset_case_analysis [get_ports $scan_enable]
+  unset_dont_use [get_lib_cells $hold_buffers]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use [get_lib_cells $hold_buffers]
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds \
