@@ -70,3 +70,11 @@ route_channels_run25_hold,2026-12-22,hold repair of run25 (placement parasitics;
 route_channels_run25_hold_probe,2026-12-22,global route probe of run25's hold database at half reserve (five extra rounds),,,,39788,,,,
 route_channels_run25_hold_drt1,2026-12-22,first detailed round on the probe guides of run25's hold database at half reserve,,,,,82198,,,
 route_channels_run25_hold_drt2,2026-12-22,second detailed round on the probe guides of run25's hold database at half reserve,,,,,14403,,,
+route_grid_base,2026-12-23,global route probe of run25's hold database with its grid rebuilt as committed (four cuts a stack),,,,39788,,,,
+route_grid_a,2026-12-23,global route probe of run25's hold database with two cuts a stack,,,,36013,,,,
+route_grid_d,2026-12-23,global route probe of run25's hold database with one cut a stack,,,,33214,,,,
+run28_place,2026-12-23,placement (one cut a stack; equal to run25),-97.7,-41550,24.6,,,,162330,
+run28_hold,2026-12-23,hold repair (placement parasitics; SS setup; SS and FF hold),-172.1,-52060,8.5,,,,,
+run28_global,2026-12-23,global route at half reserve after slew and load repair (global-route parasitics),-316.8,-559549,-32.9,33078,,,,
+run28_route,2026-12-23,detailed route stopped after 13 rounds (round database 12),,,,,163,,,
+run28_final,2026-12-23,final stage on extracted wires (flow's own report; SS setup; FF hold),-279.7,-443974,-35.6,,,,,

@@ -11,12 +11,11 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ![Routed layout of scc](doc/scc_routed.png)
 
-*Routed layout of run16 after one round of detailed routing (picture by
-`flow/image.py`, cells in blue, SRAMs in ochre, signal wires on M5 in red,
-M6 in green and M7 in violet): the bank row across the middle, with the
-merge fenced south of it, the held-quad and class-cache column in the west,
-the write buffers in the east and the read-return buffers in the south. The
-bank data run north and south on M7 between the bank row and the merge.*
+*Routed layout of run28 after thirteen rounds of detailed routing (picture
+by `flow/image.py`, cells in blue, SRAMs in ochre, signal wires on M5 in
+red, M6 in green and M7 in violet): the bank row across the middle, with
+the merge south of it, the held-quad and class-cache column in the west,
+the write buffers in the east and the read-return buffers in the south.*
 
 ## Status
 
@@ -89,6 +88,19 @@ detailed routing has run once) took run17 to -163.8 ps at SS and +3.5 ps of
 hold at FF, up to the global route of the touched nets, whose wires are
 estimated there (runs/route_full.rst, section 17).
 
+run28 (commits 32a8628 and 26de858, runs/route_grid.rst and
+runs/route_detail.rst) is the first run of the committed flow through
+detailed routing. The supply stacks from the M2 rails to M9 now take one cut
+instead of four, which frees 14% more of M3 and took the overflow of the
+same placement at half reserve from 39,788 to 33,214. The global-route
+stage now ends while the block overflows (33,078 after five rounds), with
+slew and load repaired there and setup and hold left to the placement
+stages, because the router's incremental update stopped setup repair with
+GRT-0228. The detailed router then took the violations from 80,890 after
+its first round to 11,008 after the second and 163 after the thirteenth,
+all on M4 to M7 and none on M2 or M3, and was stopped for time. The final
+stage took that round's database (ROUTE_FROM_ROUND=12). SIGNOFF_RUN28
+
 ## RTL freeze
 
 RTL freeze is declared at the RTL of commit d1a66fa (merged as c642f59),
@@ -130,7 +142,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | SLVT share | <= 25% of cells | 7.1% of 178,729 cells in the final database | route_full (run16) |
 | Static IR drop | <= 3% per rail | 1.03% VDD, 1.44% VSS at 0.133 W of workload power, sign-off's analysis (estimate: the SRAM powers of the plan) | route_full (run16) |
 | Workload power at TT | reported | 94.8 mW with the gate enables as frozen: cells 51.4 mW (clock 21.0 mW), SRAMs 43.4 mW from their typical-only Liberty (estimate); the gates' extra open cycles cost about 1.1 mW | power_workload (run17) |
-| Bench, coverage, mutants, gate-level bench, equivalence | pass | pass in run16's sign-off (lines 99.6%, branches 99.0%, mutants 90% and 100%); the rtl check fails on register correspondence in run16 and passes on the synthesized netlist once flops stay apart | route_full (run16), synth_flop_names |
+| Bench, coverage, mutants, gate-level bench, equivalence | pass | pass in run16's sign-off (lines 99.6%, branches 99.0%, mutants 90% and 100%); the rtl check fails on register correspondence in run16 and passes on run28's final netlist, where flops stay apart | route_full (run16), synth_flop_names, route_detail (run28) |
 | Sign-off modes func and shift | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open; figures recorded in `runs/signoff.csv` | route_full (run16) |
 | CI (`make test`) | passes within 180 minutes | 6 passed, 0 failed in 29 minutes, placement at 12 threads with a tree run and a detailed-routing probe of 8 threads each beside it (clean clone of d940a64, empty HOME) | CI dry run |
 
@@ -214,8 +226,9 @@ record of the back end's stages and checks at full size, not a candidate
 for sign-off. The rtl check failed on register correspondence, because
 synthesis merged equal flops that the RTL keeps apart (runs/route_full.rst,
 section 5). Synthesis now keeps every flop apart, and the check passes on
-the synthesized netlist (runs/synth_flop_names.rst); no final netlist of
-the new synthesis has been judged yet. Setup at SS misses on the bank SRAM inputs, whose write data
+the synthesized netlist (runs/synth_flop_names.rst) and on run28's final
+netlist (741 outputs, 23,174 registers and 2,558 SRAM inputs proved equal to
+the RTL, runs/route_detail.rst). Setup at SS misses on the bank SRAM inputs, whose write data
 pass a wide mux behind the decoder's fill select, and on the encoder's
 high-fanout bank select. The kit's LEF files have no antenna rules, so the
 flow runs no antenna repair and the antenna check has nothing to judge.
