@@ -104,7 +104,75 @@ stacks no longer limit the route. What is left sits on the layers that
 carry the overflow of the guides, and the router's pace fell to about 50
 a round at the end, so the route had not converged when it was stopped.
 
-4 Not checked
+4 Sign-off
+==========
+
+The sign-off command judged run28 in four runs of chosen groups beside one
+another (`signoff run signoff/scc.toml -D flow=build/flow --only ...`, each
+with its own folder, 3 or 4 threads): logic, layout, timing, and the decks.
+The following table gives what they found. Groups that had not ended when
+the pass closed are marked so.
+
+=============== ========== ===================================================
+Check           Verdict    Figure
+=============== ========== ===================================================
+size            pass       170,910 cells synthesized
+structure       pass
+equiv           pass       final netlist equal to the synthesized one
+rtl             pass       741 outputs, 23,174 registers, 2,558 SRAM inputs
+placement       pass
+grid            pass
+ir              pass       VDD 1.12%, VSS 1.31% at 0.132 W (1.03% and
+                           1.44% in run16, with four cuts a stack)
+antenna         n/a        the kit has no antenna rules
+lvs             open       34 shorts (3,161 in run16), VDD and VSS among them
+drc             open       M7.W.2 473 markers; the other rules pass on the
+                           173 windows judged (24 of 27 items failed in run16)
+slack           open       setup SS -279.7 ps (8,021 endpoints, -443 ns),
+                           TT -54.3 ps, outputs -54.7 ps; hold FF -43.2 ps
+                           (91 endpoints), TT -38.4 ps, SS -34.9 ps
+electrical      open       slew 40, 36 and 35 pins at SS, TT and FF (3,753 in
+                           run16), 6 scan ports without a buffer
+corners         pass
+parasitics      pass
+LATE_ROWS
+=============== ========== ===================================================
+
+The rtl check now passes on a final netlist, so its pending row is gone:
+synthesis keeps equal flops apart (*scc Run synth_flop_names*), and the
+final netlist keeps them through the back end.
+
+The M7.W.2 markers stand around (258, 104) um, on the bank row's south
+edge. The hold misses are the scan input paths into the hold queue's
+registers, which hold repair at placement left 8.5 ps above zero and which
+the routed wires took below it. The slew misses are 40 pins, since slew
+and load were repaired on global-route parasitics ahead of detailed
+routing.
+
+5 The worst setup path
+======================
+
+The worst path at SS starts at the encoder's stored reader state, launched
+by the encoder's gated clock 83 ps after the SRAM clock, and ends on a bank
+SRAM address: 16 logic cells and 10 buffers for the distance from the east
+column to the bank row, 915 ps of data path after the tree. Two forms of
+the reader's requests were tried outside the flow (requests from registers
+one cycle ahead, and the same selection written without the stored
+intermediate), each proved equal to the committed reader and passing the
+bench, coverage and both mutant draws. At zero wire load both mapped to 15
+or 16 logic cells on that cone, 657 to 692 ps, against 670 ps for the
+committed RTL. The mapping is the cause: the synthesis script's ABC steps
+(flow/synth.tcl, abc_script) carry no delay target, so the -D of abc_target
+reaches no step, and the area recovery after the delay mapping rebuilds any
+shortened cone to the block's worst depth. A synthesis with abc_target at
+450 wrote the committed netlist byte for byte. Neither form went into the
+RTL, and no mapping change has run through the flow.
+
+6 Not checked
 =============
 
-NOT_CHECKED
+The route was stopped with 163 violations, so the routing, drc and lvs
+checks judge a route that had not converged. The routed repair stage and
+the ECO did not run on run28. The sign-off groups were run one by one, not
+as one whole run with --record, so runs/signoff.csv still holds run16's
+figures. The drc deck judged 173 of the die's 861 windows.

@@ -83,9 +83,8 @@ the freed vertical layers relieve.
 3 Decision
 ==========
 
-flow/config.tcl sets stack_columns to 1 (commit 32a8628). The drop stays to
-be judged by sign-off on the routed block; on these estimates it remains
-under the 3% limit at the workload power.
+flow/config.tcl sets stack_columns to 1 (commit 32a8628). Sign-off's drop on
+the routed block stays well under the 3% limit (section 4).
 
 The same commit lets the global-route stage end while the block overflows:
 no net keeps the double-spacing rule, which the router took off ten clock
@@ -102,4 +101,6 @@ block now.
 
 The grids were compared on one database, in global routing and the drop
 estimate only; no detailed round ran on grids a or d before the full
-route of run28. The sign-off drop of grid d has not been run yet.
+route of run28. Sign-off's drop analysis of run28, which carries grid d,
+gives 1.12% on VDD and 1.31% on VSS at 0.132 W, against 1.03% and 1.44% for
+run16 with four cuts (*scc Run route_detail*).

@@ -99,7 +99,13 @@ stages, because the router's incremental update stopped setup repair with
 GRT-0228. The detailed router then took the violations from 80,890 after
 its first round to 11,008 after the second and 163 after the thirteenth,
 all on M4 to M7 and none on M2 or M3, and was stopped for time. The final
-stage took that round's database (ROUTE_FROM_ROUND=12). SIGNOFF_RUN28
+stage took that round's database (ROUTE_FROM_ROUND=12). Sign-off's groups, run one by one on that
+database, pass size, structure, equiv, rtl, placement, grid, ir (1.12% and
+1.31%), corners and parasitics; lvs finds 34 shorts (3,161 in run16), drc
+fails one rule (M7.W.2, 473 markers) on the windows judged, setup misses by
+279.7 ps at SS, hold by 43.2 ps at FF, and 40 pins break the slew limit
+(runs/route_detail.rst, section 4). The design is therefore still not
+signed off, and no whole sign-off run has been recorded for run28.
 
 ## RTL freeze
 
@@ -123,14 +129,14 @@ that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 1.125 GHz (0.888 ns) | sign-off setup WNS -204.3 ps at SS (5,753 endpoints, TNS -185 ns; outputs -59.8 ps), -3.6 ps at TT (1 endpoint), +104.6 ps at FF, in a timing-only sign-off run of run17; -374.8 ps at SS in run16's whole run; both on one round of routing | route_full (run17, run16) |
-| Hold at sign-off | 0 ps | -24.1 ps at FF (80 scan inputs, 554 ps in all), +1.4 ps at TT, +9.5 ps at SS, in both modes (run17); -13.2 ps at FF in run16 | route_full (run17, run16) |
+| Clock | 1.125 GHz (0.888 ns) | sign-off setup WNS -279.7 ps at SS (8,021 endpoints, TNS -443 ns; outputs -54.7 ps), -54.3 ps at TT (15 endpoints), on run28's routed wires (routed repair not run); -204.3 ps at SS on run17 and -374.8 ps on run16, each after one round of routing | route_detail (run28), route_full (run17, run16) |
+| Hold at sign-off | 0 ps | -43.2 ps at FF (91 endpoints behind scan_in[6]), -38.4 ps at TT, -34.9 ps at SS, in both modes (run28); -24.1 ps at FF in run17 | route_detail (run28), route_full (run17) |
 | Placed WNS at SS (ideal clocks) | no worse than -45 ps | -97.7 ps, TNS -41.6 ns (run25, bank read data gated by reader, worst paths elsewhere); -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | route_channels, route_bankrow, place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
 | Setup and hold after the clock tree | 0 ps | setup -172.1 ps, TNS -52.1 ns, hold +8.5 ps after hold repair, 2,207 hold buffers (run25, bank read data gated by reader); setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | route_channels (run25), route_bankrow (run21), route_full (run17) |
-| Global routing | no overflow at half of each layer kept | 33,711 after five extra rounds, 2.18 m of wire (run25, bank read data gated by reader, placement without clock tree); 41,460 after five extra rounds, 2.23 m of wire (run21, 24 um decoder channel, placement without clock tree); 53,815 on run18b, 53,368 on run17's placement; run16 had none after 13 rounds at reserves of 0.05 to 0.3 | route_channels (run25), route_bankrow (run21, run18b, run17), route_full (run16) |
-| Setup on global-route parasitics | 0 ps | -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | route_full (run17, run16) |
-| Detailed routing | no violation | 82,198 then 14,403 violations after two rounds on the guides of run25's tree-built database at half reserve, 88,836 then 17,816 on run24's placement (probes); 114,541 violations after one round (run16), the only round finished in the pass's time; sign-off's own router check finds 89,892 markers and 19,639 shorts, and no open net | route_channels (run25, run24), route_full (run16) |
+| Global routing | no overflow at half of each layer kept | 33,078 after five extra rounds, 2.32 m of wire, on the tree-built database with one cut a supply stack (run28); 39,788 with four cuts on the same placement (run25); 41,460 on run21's placement without the tree; run16 had none at reserves of 0.05 to 0.3 | route_detail (run28), route_grid, route_bankrow (run21), route_full (run16) |
+| Setup on global-route parasitics | 0 ps | -316.8 ps, TNS -560 ns, hold -32.9 ps after slew and load repair only (run28, timing repair there off); -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | route_detail (run28), route_full (run17, run16) |
+| Detailed routing | no violation | 163 violations after 13 rounds at half reserve, all on M4 to M7, stopped for time (80,890 after the first round, 11,008 after the second); sign-off's lvs trace finds 34 shorts, and its drc deck fails M7.W.2 only (473 markers) on the 173 windows judged (run28); 114,541 after one round in run16 | route_detail (run28), route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
@@ -140,7 +146,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Clock insertion (project's report) | reported; sign-off's clocks check judges the port registers | 367.3 to 579.6 ps at SS, 243.8 to 372.5 ps at FF, on extracted wires | route_full (run16) |
 | Die | about 2:1, long edge north | core 401.976 x 201.150 um (80,858 um2), die 406.296 x 205.470 um (83,482 um2), fixed at RTL freeze | place_gate_enables |
 | SLVT share | <= 25% of cells | 7.1% of 178,729 cells in the final database | route_full (run16) |
-| Static IR drop | <= 3% per rail | 1.03% VDD, 1.44% VSS at 0.133 W of workload power, sign-off's analysis (estimate: the SRAM powers of the plan) | route_full (run16) |
+| Static IR drop | <= 3% per rail | 1.12% VDD, 1.31% VSS at 0.132 W of workload power, sign-off's analysis with one cut a supply stack (run28; estimate: the SRAM powers of the plan); 1.03% and 1.44% with four cuts (run16) | route_detail (run28), route_full (run16) |
 | Workload power at TT | reported | 94.8 mW with the gate enables as frozen: cells 51.4 mW (clock 21.0 mW), SRAMs 43.4 mW from their typical-only Liberty (estimate); the gates' extra open cycles cost about 1.1 mW | power_workload (run17) |
 | Bench, coverage, mutants, gate-level bench, equivalence | pass | pass in run16's sign-off (lines 99.6%, branches 99.0%, mutants 90% and 100%); the rtl check fails on register correspondence in run16 and passes on run28's final netlist, where flops stay apart | route_full (run16), synth_flop_names, route_detail (run28) |
 | Sign-off modes func and shift | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 21 checks pass; rtl, routing, drc, lvs, slack, clocks and electrical open; figures recorded in `runs/signoff.csv` | route_full (run16) |
