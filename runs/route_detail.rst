@@ -121,6 +121,7 @@ structure       pass
 equiv           pass       final netlist equal to the synthesized one
 rtl             pass       741 outputs, 23,174 registers, 2,558 SRAM inputs
 placement       pass
+macros          pass
 grid            pass
 ir              pass       VDD 1.12%, VSS 1.31% at 0.132 W (1.03% and
                            1.44% in run16, with four cuts a stack)
@@ -135,7 +136,9 @@ electrical      open       slew 40, 36 and 35 pins at SS, TT and FF (3,753 in
                            run16), 6 scan ports without a buffer
 corners         pass
 parasitics      pass
-LATE_ROWS
+routing         not ended  still running 55 minutes in when the pass closed
+power           not ended  still running when the pass closed
+clocks          not ended  still running when the pass closed
 =============== ========== ===================================================
 
 The rtl check now passes on a final netlist, so its pending row is gone:

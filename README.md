@@ -100,7 +100,7 @@ GRT-0228. The detailed router then took the violations from 80,890 after
 its first round to 11,008 after the second and 163 after the thirteenth,
 all on M4 to M7 and none on M2 or M3, and was stopped for time. The final
 stage took that round's database (ROUTE_FROM_ROUND=12). Sign-off's groups, run one by one on that
-database, pass size, structure, equiv, rtl, placement, grid, ir (1.12% and
+database, pass size, structure, equiv, rtl, placement, macros, grid, ir (1.12% and
 1.31%), corners and parasitics; lvs finds 34 shorts (3,161 in run16), drc
 fails one rule (M7.W.2, 473 markers) on the windows judged, setup misses by
 279.7 ps at SS, hold by 43.2 ps at FF, and 40 pins break the slew limit
