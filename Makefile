@@ -105,8 +105,8 @@ $(STAMPS)/global: $(OUT)/4_hold.odb flow/route.tcl $(FUNC_SDC) flow/kit.tcl FORC
 $(OUT)/5_global.odb: $(STAMPS)/global
 	$(call run,5_global,$(OPENROAD) flow/route.tcl)
 
-$(STAMPS)/route: $(OUT)/5_global.odb flow/detail.tcl $(FUNC_SDC) flow/kit.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),Routing|Global routing|Detailed routing,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_FROM_ROUND=$(ROUTE_FROM_ROUND))
+$(STAMPS)/route: $(OUT)/5_global.odb flow/detail.tcl flow/droute.tcl $(FUNC_SDC) flow/kit.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),Routing|Global routing|Detailed routing,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_FROM_ROUND=$(ROUTE_FROM_ROUND) ROUTE_MORE=$(ROUTE_MORE))
 
 $(OUT)/5_route.odb: $(STAMPS)/route
 	$(call run,5_route,$(OPENROAD) flow/detail.tcl)
@@ -115,7 +115,7 @@ $(OUT)/5_route.odb: $(STAMPS)/route
 ROUTE_REPAIR := $(shell echo 'source flow/config.tcl; puts $$route_repair' | tclsh)
 ROUTED       := $(OUT)/$(if $(filter 1,$(ROUTE_REPAIR)),5_repair.odb,5_route.odb)
 
-$(STAMPS)/repair: $(OUT)/5_route.odb flow/repair.tcl $(FUNC_SDC) flow/kit.tcl FORCE
+$(STAMPS)/repair: $(OUT)/5_route.odb flow/repair.tcl flow/droute.tcl $(FUNC_SDC) flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Scan|Placement|Clock tree|Routing|Global routing|Detailed routing|Routed repair,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 
 $(OUT)/5_repair.odb: $(STAMPS)/repair
@@ -205,9 +205,11 @@ xcheck: $(OUT)/6_final.odb
 power: $(OUT)/6_final.odb
 	POWER_DIR=$(OUT)/power scripts/power.sh $(OUT)
 
-# Every sign-off check and the project's own, from a clean checkout to GDS
+# Every sign-off check and the project's own, for the base and for the
+# late change built on it
 signoff: final views
-	THREADS=$(THREADS) scripts/signoff.sh $(OUT)
+	$(MAKE) OUT=$(ECO_OUT) BASE=$(OUT) eco
+	THREADS=$(THREADS) scripts/signoff.sh $(OUT) $(ECO_OUT)
 
 # ----------------------------------------------------------------------
 # ECO

@@ -5,6 +5,7 @@
 
 source flow/config.tcl
 source flow/kit.tcl
+source flow/droute.tcl
 set out  $::env(FLOW_OUT)
 set base $::env(ECO_BASE)
 set_thread_count $threads
@@ -90,8 +91,8 @@ foreach inst [$block getInsts] {
 # give the nets global routes, whose parasitics time the change as the
 # route stage timed the base
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
-global_route -start_incremental
-global_route -end_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
+global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports $scan_enable]
 
@@ -141,7 +142,7 @@ report_change "Base at the changed registers"
 
 # Global routing follows every edit from here, and routes the nets that it
 # changed once the new cells are placed
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
 set touched [dict create]
 set added   {}
 
@@ -570,7 +571,7 @@ global_connect
 # Repair
 # ----------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds -congestion_report_file $out/5_eco_congestion.rpt
 estimate_parasitics -global_routing
 report_change "Change placed, before repair"
 
@@ -655,12 +656,12 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   # insert_buffer refuses the incomplete global-route parasitics too
   # (EST-0104), so placement parasitics stand in while buffers go in
   estimate_parasitics -placement
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
   set made [concat [buffer_pins $slow $eco_setup_buffer slew] [buffer_pins $late $eco_setup_buffer setup] \
               [buffer_pins $early $eco_hold_buffer hold]]
   legalize_new $made
   set added [concat $added $made]
-  global_route -end_incremental -congestion_report_file $out/5_eco_congestion_round$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds -congestion_report_file $out/5_eco_congestion_round$round.rpt
 }
 global_connect
 check_placement -verbose
@@ -696,7 +697,7 @@ utl::info FLW 66 "[llength $added] cells added, [llength $removed_names] registe
 # Every net whose pins changed or moved loses its wires and is routed again.
 # Incremental global routing has already removed the wires of the nets that
 # it routed, so this catches only the ones that it left.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {[set net [$iterm getNet]] ne "NULL"} {
@@ -720,7 +721,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 65 "Wires of $rerouted more nets removed, $unrouted nets left to route."
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds -congestion_report_file $out/5_eco_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_change "Change repaired"
 if {$until eq "global"} {
@@ -728,7 +729,7 @@ if {$until eq "global"} {
   exit
 }
 
-detailed_route -output_drc $out/5_eco.drc -or_seed $route_seed -verbose 1
+route_again ECO 5 -output_drc $out/5_eco.drc -or_seed $route_seed -verbose 1
 
 filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect

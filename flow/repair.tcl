@@ -5,6 +5,7 @@
 
 source flow/config.tcl
 source flow/kit.tcl
+source flow/droute.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $threads
 
@@ -276,17 +277,6 @@ proc touched_nets {} {
   return $touched
 }
 
-proc destroy_wires {nets} {
-  set destroyed 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
 
 legalize_new_cells
 
@@ -349,7 +339,10 @@ if {$mended} {
 
 # The router starts after the changes, so it learns of each touched net by
 # one of its pins being reconnected
-global_route -start_incremental
+# The base overflows at the flow's reserve (run28), so the router ends
+# with its congestion left, as the global-routing stage does; each call
+# takes the round count afresh
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
 set touched [touched_nets]
 foreach net $touched {
   set iterm [lindex [$net getITerms] 0]
@@ -360,7 +353,8 @@ foreach net $touched {
 }
 destroy_wires $touched
 utl::info FLW 75 "[llength $touched] nets touched by repair are routed again."
-global_route -end_incremental -congestion_report_file $out/5_repair_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_repair_congestion.rpt
 
 # The incremental router keeps its routes to itself, so they go to the
 # database through a guide file, as in the flow's global routing stage
@@ -392,37 +386,8 @@ write_db $out/5_repair_global.odb
 # Detailed routing
 # ----------------------------------------------------------------------
 
-# The router can stop on a pin without an access point (DRT-1231), also on
-# a net that repair did not touch. That net's wires go too, and it routes
-# again.
-set attempts 3
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  set failed [catch {
-    tee -variable route_log [list detailed_route -droute_end_iter $route_iterations \
-                               -output_drc $out/5_repair.drc -or_seed $route_seed -verbose 1]
-  } message]
-  if {!$failed} {
-    break
-  }
-  set blocked {}
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [$iterm getNet]
-    }
-  }
-  if {![llength $blocked] || $attempt == $attempts} {
-    utl::error FLW 77 "Detailed routing of the repair stopped: $message"
-  }
-  utl::warn FLW 78 "Detailed routing stopped on [llength $blocked] pins without access;\
-    their nets' wires are removed and routing starts again."
-  destroy_wires [lsort -unique $blocked]
-}
+route_again repair 3 -droute_end_iter $route_iterations -output_drc $out/5_repair.drc \
+  -or_seed $route_seed -verbose 1
 
 # ----------------------------------------------------------------------
 # Fill

@@ -171,7 +171,51 @@ shortened cone to the block's worst depth. A synthesis with abc_target at
 450 wrote the committed netlist byte for byte. Neither form went into the
 RTL, and no mapping change has run through the flow.
 
-6 Not checked
+6 More rounds on round 12's database
+=====================================
+
+The router keeps the wires of a routed database and works on their
+violations, so the flow can now go on from a round's database
+(ROUTE_FROM_ROUND=12 ROUTE_MORE=64, flow/detail.tcl). The first attempt
+stopped 12 minutes in on a pin that no round had touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_encoder.accumulator\[731\]$_SDFFE_PP0P_/SE does not have access point
+
+The stage now removes the wires of such a pin's net and routes again, at
+most five times (flow/droute.tcl, also used by the routed repair and the
+ECO), and the second attempt went on. The router starts its schedule
+afresh, so its first two rounds pass over the whole die again, and they
+found more than the 163 violations that round 13 had left. The following
+table gives the rounds.
+
+======= ========== ========
+Round   Violations Time
+======= ========== ========
+1       236        27:00
+2       234        30:05
+3       227        0:22
+4       226        1:47
+5       222        1:32
+6       217        1:33
+7       213        1:23
+8       208        2:32
+9       200        2:12
+10      200        3:50
+11      192        7:12
+======= ========== ========
+
+After round 11 the rest were 99 M6 shorts, 28 M6 spacing, 15 M7 shorts,
+15 cut spacing on V5 and V6 and a few end-of-line markers on M4 to M7, at
+40.6 GB (peak 47.5 GB, 16 GB in swap). At four to eight a round, the
+router would have needed more rounds than the session had, and it ended
+above the 163 of the database it started from, so the run was stopped and
+the final stage took round 12 of run28 again. The remaining shorts sit
+where the guides overflow on M6 (section 2), so more rounds of the same
+router are not the fix; the overflow is.
+
+7 Not checked
 =============
 
 The route was stopped with 163 violations, so the routing, drc and lvs

@@ -7,6 +7,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 flow="${1:-build/flow}"
+eco="${2:-}"
 threads="${THREADS:-8}"
 openroad_run="openroad -no_init -no_splash -threads ${threads} -exit"
 mkdir -p "${flow}/checks"
@@ -37,6 +38,12 @@ sign_off() {
     build/signoff/scc/report.json
 }
 
+sign_off_eco() {
+  signoff run signoff/scc_eco.toml -D eco="${eco}" -D base="${flow}" -j "${threads}" --record
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+    build/signoff/scc_eco/report.json
+}
+
 slvt_share() {
   SLVT_DB="${flow}/6_final.odb" ${openroad_run} scripts/slvt_share.tcl
 }
@@ -62,6 +69,13 @@ step slvt_share     slvt_share
 step clock_ss       clock_report SS
 step clock_ff       clock_report FF
 step floorplan      floorplan_targets
+
+# The late change, when its folder is given
+if [ -n "${eco}" ]; then
+  step signoff_eco    sign_off_eco
+  step scan_shift_eco scripts/scan_shift.sh "${eco}/6_final.v"
+  step four_state_eco scripts/xcheck.sh "${eco}/6_final.v"
+fi
 
 echo
 if [ "${failed}" -gt 0 ]; then
