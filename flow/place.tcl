@@ -73,10 +73,17 @@ set merge_fence [fence_unit $labels u_merge [list \
 # The scan enable's port buffer drives 23,152 pins across the die. Buffered
 # inside the placer's timing-driven repair, it stopped run18 with RSZ-2008,
 # so the net is held by case analysis there, which the resizer leaves alone,
-# and buffered by the repair after placement.
+# and buffered by the repair after placement. Held constant, the unbuffered
+# net still passed its slew on through the gates it feeds (46 ns at an SRAM
+# chip enable), which set the placer's worst slack to -4.37 ns instead of
+# -0.45 ns (GPL-0106) and so left its timing-driven net weights flat. The
+# port buffer is therefore also cut from timing while the placer runs.
+set scan_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $scan_enable] -filter "direction == input"]]
 set_case_analysis 0 [get_ports $scan_enable]
+set_disable_timing $scan_buffer
 global_placement -timing_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding -max_phi_coef $place_phi_coef
+unset_disable_timing $scan_buffer
 unset_case_analysis [get_ports $scan_enable]
 odb::dbBlockage_destroy $merge_screen
 foreach group [[ord::get_db_block] getGroups] {
