@@ -37,15 +37,13 @@ set layer_rc      {M8 8.4e-3 M9 8.9e-3}
 set synth_corner  SS
 set clock_period  888
 
-# ABC maps for a shorter cycle than the clock's, so that the placed paths keep
-# room for wires, which dominate on the 400 um die
-set abc_target    700
-
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which SDFH replaces
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL*
 }
 
+# The kit's delay script takes no target: a {D} inside a script file is not
+# replaced, and &nf relaxes only toward a target above the delay it reaches
 set abc_script    $::env(FLOW_HOME)/scripts/abc_speed.script
 set abc_driver    BUFx2_ASAP7_75t_L
 set abc_load      3.898

@@ -56,7 +56,7 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load $abc_load"
 close $constraints
-abc -script $abc_script {*}$liberty_args {*}$dont_use -constr $out/abc.constr -D $abc_target
+abc -script $abc_script {*}$liberty_args {*}$dont_use -constr $out/abc.constr
 
 setundef -zero
 splitnets

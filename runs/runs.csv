@@ -78,3 +78,5 @@ run28_hold,2026-12-23,hold repair (placement parasitics; SS setup; SS and FF hol
 run28_global,2026-12-23,global route at half reserve after slew and load repair (global-route parasitics),-316.8,-559549,-32.9,33078,,,,
 run28_route,2026-12-23,detailed route stopped after 13 rounds (round database 12),,,,,163,,,
 run28_final,2026-12-23,final stage on extracted wires (flow's own report; SS setup; FF hold),-279.7,-443974,-35.6,,,,,
+run29_place,2026-12-23,placement (scan enable's port buffer cut from timing in global placement; 4 threads),-18.3,-132.8,24.9,,,22659.5,162010,
+run28_more,2026-12-23,detailed route continued from round database 12 (11 more rounds; stopped),,,,,192,,,
