@@ -91,8 +91,10 @@ foreach inst [$block getInsts] {
 # give the nets global routes, whose parasitics time the change as the
 # route stage timed the base
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_route_layers -]
-global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
-global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_eco_congestion_base_start.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_eco_congestion_base.rpt
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports $scan_enable]
 
@@ -142,7 +144,8 @@ report_change "Base at the changed registers"
 
 # Global routing follows every edit from here, and routes the nets that it
 # changed once the new cells are placed
-global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_eco_congestion_start.rpt
 set touched [dict create]
 set added   {}
 
@@ -656,7 +659,8 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
   # insert_buffer refuses the incomplete global-route parasitics too
   # (EST-0104), so placement parasitics stand in while buffers go in
   estimate_parasitics -placement
-  global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
+  global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds \
+    -congestion_report_file $out/5_eco_congestion_round${round}_start.rpt
   set made [concat [buffer_pins $slow $eco_setup_buffer slew] [buffer_pins $late $eco_setup_buffer setup] \
               [buffer_pins $early $eco_hold_buffer hold]]
   legalize_new $made
@@ -697,7 +701,8 @@ utl::info FLW 66 "[llength $added] cells added, [llength $removed_names] registe
 # Every net whose pins changed or moved loses its wires and is routed again.
 # Incremental global routing has already removed the wires of the nets that
 # it routed, so this catches only the ones that it left.
-global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_eco_congestion_repair_start.rpt
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {[set net [$iterm getNet]] ne "NULL"} {

@@ -342,7 +342,8 @@ if {$mended} {
 # The base overflows at the flow's reserve (run28), so the router ends
 # with its congestion left, as the global-routing stage does; each call
 # takes the round count afresh
-global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds
+global_route -start_incremental -allow_congestion -congestion_iterations $route_rounds \
+  -congestion_report_file $out/5_repair_congestion_start.rpt
 set touched [touched_nets]
 foreach net $touched {
   set iterm [lindex [$net getITerms] 0]

@@ -189,17 +189,70 @@ The SS view and the shift mode's SDC were written on run17's database, and
 the TT clock report gave an insertion delay of 301.5 to 449.5 ps, with a mean
 of 381.4 ps.
 
-6 Not run
+6 ECO on run28
+==============
+
+``make THREADS=8 OUT=build/eco BASE=build/flow eco`` ran on run28's final
+database (commit 9861e84), the first base with a full detailed route (163
+router violations left, not signed off). The bench run failed on the frozen
+RTL and passed on the patched RTL as in section 2, the patched synthesis
+took 282 s, and the cone was again 128 changed registers with no gate
+copied. The change itself went as in the run17 trial:
+
+.. code-block:: text
+
+   [INFO FLW-0063] Changed 128 register inputs and added 0 cells.
+   [INFO FLW-0064] Removed 256 dead registers, kept 993 dead gates as spares.
+   [INFO FLW-0070] Scan chains of 2863, 2864, 2864, 2864, 2864, 2864, 2864, 2864 flops.
+   [INFO FLW-0067] Repair round 3: 0 slew, 0 setup and 0 hold misses at the change.
+   [INFO FLW-0066] 258 cells added, 256 registers and 6 fill cells removed, 993 spares, 0 start cells moved.
+   [INFO FLW-0065] Wires of 0 more nets removed, 785 nets left to route.
+
+On global-route parasitics the change's endpoints went from +117.5 ps of
+setup and +24.8 ps of hold in the base to +92.0 ps and +14.2 ps after the
+change and its repair (the worst hold endpoint a moved chain segment's
+scan input).
+
+The detailed route of the 785 nets stopped 20 minutes in on the same pin
+as the base's continued route (section 6 of *scc Run route_detail*), and the
+retry of flow/droute.tcl removed that net's wires and went on. The following
+table gives its rounds.
+
+======= ========== ========
+Round   Violations Time
+======= ========== ========
+1       3,975      46:41
+2       1,200      47:16
+3       1,142      0:45
+4       1,097      1:26
+5       1,093      1:21
+6       1,090      1:08
+7       1,085      1:09
+8       1,072      2:00
+9       1,071      1:51
+10      1,070      3:43
+======= ========== ========
+
+After round 10 the rest were 203 M2 and 167 M3 shorts, 117 and 93
+end-of-line keep-out markers on M2 and M3, 126 M6 shorts and smaller counts
+on M4, M5 and M7, at 29 to 37 GB. The route had stopped converging (one
+violation a round), so it was stopped. The router keeps no database of its
+rounds in the ECO, so the run left no routed ECO database, and the final
+stage, GDS, views and sign-off of the ECO did not run. The M2 and M3 markers
+are new against the base, whose last rounds had none on those layers, so
+they come from the rerouted nets and the cells that the change placed
+(256 tie cells in the removed registers' places, 2 buffers); where they
+sit was not read. The incremental global routes of the ECO that named no
+report file wrote their congestion reports to files with unreadable names
+in the working folder, so every global route of the ECO and of the routed
+repair now names its report.
+
+7 Not run
 =========
 
-- Detailed routing of the change, and everything after it (fill, final
-  stage, GDS, views and sign-off of the ECO), because run17's detailed
-  routing takes 45 minutes and 47 GB for a full pass, which is not a small
-  test. Fill with the ``ECO_FILLER_`` prefix and check_placement were tried on
-  the trial's global-route database, and its netlist fed the scan shift
-  check.
-- ``make eco`` and ``make handoff`` end to end. Both wait for the closure
-  run's final base database.
+- A routed ECO database: run28's ECO route stopped at 1,070 violations
+  (section 6), so the fill, final stage, GDS, views and sign-off of the ECO
+  have not run, nor ``make handoff``.
 - The ECO's mutants, gate-level, rtl, crossings, timing and layout checks.
 - The lock check of ``signoff/scc_eco.toml``, which includes
   ``signoff/scc.limits.toml`` as the architecture names it.

@@ -78,5 +78,8 @@ run28_hold,2026-12-23,hold repair (placement parasitics; SS setup; SS and FF hol
 run28_global,2026-12-23,global route at half reserve after slew and load repair (global-route parasitics),-316.8,-559549,-32.9,33078,,,,
 run28_route,2026-12-23,detailed route stopped after 13 rounds (round database 12),,,,,163,,,
 run28_final,2026-12-23,final stage on extracted wires (flow's own report; SS setup; FF hold),-279.7,-443974,-35.6,,,,,
-run29_place,2026-12-23,placement (scan enable's port buffer cut from timing in global placement; 4 threads),-18.3,-132.8,24.9,,,22659.5,162010,
 run28_more,2026-12-23,detailed route continued from round database 12 (11 more rounds; stopped),,,,,192,,,
+run29_place,2026-12-23,placement (scan enable's port buffer cut from timing in global placement; 4 threads),-18.3,-132.8,24.9,,,22659.5,162010,
+run29_hold,2026-12-23,hold repair (placement parasitics; SS setup; SS and FF hold; 4 threads),-52.7,-10449,4.9,,,,,
+run29_global,2026-12-23,global route at half reserve after slew and load repair (global-route parasitics; 4 threads),-336.8,-302666,-40.2,33374,,,,
+eco_run28,2026-12-23,ECO on run28 final database: detailed route of 785 nets stopped after 10 rounds,,,,,1070,,,
