@@ -106,11 +106,49 @@ because ``&nf`` relaxes only toward a target above the delay that it reaches.
 Only the sizing moved, and the zero-wire worst path into the bank addresses
 grew from 670.0 to 820.7 ps. No mapping change is taken.
 
-5 Not checked
+5 Global routing of run29
+=========================
+
+run29 is the committed flow with this change (commit f4dc652) from run28's
+netlist and floorplan, at 4 threads, through the global-route stage
+(``make THREADS=4 OUT=build/run29 global``: placement 1,260 s, tree 783 s,
+hold 232 s, global routing 3,130 s). Placement and hold repair repeated the
+scanslew figures above exactly. The following table compares the global
+route with run28's.
+
+=============================================== ================ ================
+Figure                                          run28            run29
+=============================================== ================ ================
+Overflow at half reserve                        33,078           33,374
+Overflow on M6, M4                              13,333, 8,739    14,194, 9,621
+Wire length                                     2.32 m           2.37 m
+Slew misses before repair, buffers added        1,022, 1,260     1,230, 1,691
+Setup at SS on global-route parasitics          -316.8 ps        -336.8 ps
+Setup TNS                                       -559.5 ns        -302.7 ns
+Hold                                            -32.9 ps         -40.2 ps
+=============================================== ================ ================
+
+The change does not touch the overflow. On global-route parasitics the
+encoder's request is no longer the worst path; the merge's reset register
+is, through a tree of buffers and wire drivers into the sync reset of the
+bank write data registers:
+
+.. code-block:: text
+
+   Startpoint: reset_merge$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: merge_write_data[102]$_SDFF_PP0_
+   110.02  787.03 v wire54670/Y (BUFx16f_ASAP7_75t_R)
+   139.74 1106.26 ^ place46581/Y (BUFx5_ASAP7_75t_L)
+   187.86 1675.60 v merge_write_data[102]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+          -336.82   slack (VIOLATED)
+
+Its wire stages take 110 to 188 ps each, which is the detour of routes
+around the overflow as much as distance.
+
+6 Not checked
 =============
 
-No variant was routed, so the effect on the global-route overflow (33,078 in
-run28) is not known from these runs. The fences and the other variants were
+Only run29 was routed, and only globally. The fences and the other variants were
 judged at placement only. The hold trade on the L2 read data inputs was not
 studied. The figures rest on the SRAMs' typical-only views and are
 estimates.
