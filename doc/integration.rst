@@ -45,23 +45,24 @@ The Liberty views are written without a driving cell on clk, so that the
 parent's own driver is counted once.
 
 The following table gives the insertion delay from the clk pin to the
-registers and SRAMs. Figures of run17 come from a routed database that is not
-signed off, with one round of detailed routing, and rest on the SRAMs'
-typical-only views, so they are estimates.
+registers and SRAMs. The figures of run28 come from a routed database that
+is not signed off, and rest on the SRAMs' typical-only views, so they are
+estimates.
 
 ====== ========================= =================================== ======================================
-Corner run17 (routed)            Signed-off base                     ECO
+Corner run28 (routed)            Signed-off base                     ECO
 ====== ========================= =================================== ======================================
-SS     384.8 to 560.3 ps         open: views of the base's closure   open: ``make eco`` on the closure
-                                 run (``make handoff``)              run's final database
-TT     301.5 to 449.5 ps, mean   open, as above                      open, as above
-       381.4 ps
-FF     256.0 to 373.9 ps         open, as above                      open, as above
+SS     309.2 to 515.1 ps, mean   open: views of the base's closure   open: no routed ECO database yet
+       444.5 ps                  run (``make handoff``)
+TT     mean 369 ps at the port   open, as above                      open, as above
+       registers
+FF     205.9 to 337.1 ps, mean   open, as above                      open, as above
+       289.4 ps
 ====== ========================= =================================== ======================================
 
-The SS and FF figures of run17 are those of its final checks
-(runs/route_full, section 16). The TT figure was read from run17's final
-database with the project's clock report (runs/eco, section 5).
+The SS and FF figures are those of the project's clock report on run28's
+final database, and the TT figure is the mean clock arrival at the port
+registers that the sign-off run gives (*scc Run route_detail*, section 4).
 
 4 Port budgets
 ==============
@@ -143,14 +144,14 @@ its length and inversion.
 The following table gives the chains.
 
 ===================== ================================ ====================================
-Item                  run16 and run17                  ECO
+Item                  run28                            ECO
 ===================== ================================ ====================================
 Chains                8, scan_in[i] to scan_out[i]     unchanged
-Flops in each chain   2,892 to 2,893                   2,860 to 2,861 in the run17 trial, after
+Flops in each chain   2,895 to 2,896                   2,863 to 2,864 in the ECO on run28, after
                                                        256 registers leave (section 11); final
                                                        figure open
-Inversion             per chain, from the scan shift   chains 1, 3, 5 and 7 inverted in the
-                      check                            run17 trial
+Inversion             chain 0 inverted, from the scan  open, as above
+                      shift check
 ===================== ================================ ====================================
 
 9 Power
@@ -170,8 +171,8 @@ estimate (run power_workload, on run17).
 
 The drop inside the block is held to 3% of the supply on each rail at the
 workload's power, with 3.0 mW for each 256x128 SRAM, 2.0 mW for each 64x256
-SRAM and 1.0 mW for each smaller one. run16's sign-off read 1.03% on VDD and
-1.44% on VSS at 0.133 W (an estimate, resting on those SRAM powers). The drop
+SRAM and 1.0 mW for each smaller one. run28's sign-off read 1.12% on VDD and
+1.31% on VSS at 0.132 W (an estimate, resting on those SRAM powers). The drop
 inside the block adds to the drop of the chip grid at the feed points, so the
 parent's budget for its own grid is its total less the block's figure.
 
@@ -218,12 +219,12 @@ Function                 forwarded value honours the write mask                 
                                                                                 the frozen RTL (83 mismatches) and
                                                                                 passes on the patched RTL
 Pins, order, outline     none                                                   held by the ECO's sign-off
-Netlist                  the forward staging registers read the written         run17 trial: 128 inputs changed,
-                         value; the 256 registers of the unmasked results       256 registers removed, 1,086 dead
-                         leave, and their dead gates stay as spares             gates kept as spares, 17 buffers
-                                                                                added (runs/eco)
-Scan chains              the removed registers leave their chains, which are    run17 trial: every chain shifts,
-                         joined around them and balanced again by moving        lengths 2,860 to 2,861
+Netlist                  the forward staging registers read the written         on run28: 128 inputs changed, 256
+                         value; the 256 registers of the unmasked results       registers removed, 993 dead gates
+                         leave, and their dead gates stay as spares             kept as spares, 258 cells added,
+                                                                                routing open (runs/eco)
+Scan chains              the removed registers leave their chains, which are    on run28: lengths 2,863 to 2,864;
+                         joined around them and balanced again by moving        shift not yet checked there
                          segments across band boundaries
 Timing views             written again from the ECO's routed database           open, as above
 Clock insertion          removed registers leave their leaf nets, which are     open, as above

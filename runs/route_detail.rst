@@ -152,6 +152,41 @@ the routed wires took below it. The slew misses are 40 pins, since slew
 and load were repaired on global-route parasitics ahead of detailed
 routing.
 
+The whole run followed on the same database, from a clean build of the
+final stage (``scripts/signoff.sh build/flow``, that is ``signoff run
+signoff/scc.toml -D flow=build/flow -j 6 --record`` and the project's own
+checks), in 2 h 51 min beside the ECO and run29. Its verdict and the
+figures of the three groups that had not ended before:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scc (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============== ========== ===================================================
+Check           Verdict    Figure
+=============== ========== ===================================================
+routing         open       163 router violations, 78 of them at x 170 to 178
+                           um below y 40 um and 45 around (235, 118) um; 88
+                           shorts in the trace, 77 on M6; 1.935 m of wire,
+                           2,305,248 vias
+power           pass       131.9 mW for the workload (SRAMs 81.5 mW, clock
+                           21.0 mW; estimate on typical-only SRAM views)
+clocks          open       port registers up to 61.5 ps from the mean arrival
+                           at SS against 44.4 ps (217 of 2,152), 52.9 ps at
+                           TT, 47.9 ps at FF; clock slew 72.3 ps at TT on 14
+                           ingress registers against 60 ps; clk arrives at
+                           477 ps mean at SS, 369 ps at TT, 310 ps at FF
+=============== ========== ===================================================
+
+The other checks gave the figures of the table above, with 22 passing in
+all, and the run wrote runs/signoff.csv. The project's own checks passed on
+the final netlist and database: every one of the 8 chains shifts (2,895 to
+2,896 flops, chain 0 inverted), every control output is known after reset,
+8.9% of 169,961 cells are SLVT, the floorplan targets hold, and the clock
+report gives an insertion of 309.2 to 515.1 ps at SS (mean 444.5) and
+205.9 to 337.1 ps at FF (mean 289.4).
+
 5 The worst setup path
 ======================
 
@@ -219,7 +254,6 @@ router are not the fix; the overflow is.
 =============
 
 The route was stopped with 163 violations, so the routing, drc and lvs
-checks judge a route that had not converged. The routed repair stage and
-the ECO did not run on run28. The sign-off groups were run one by one, not
-as one whole run with --record, so runs/signoff.csv still holds run16's
-figures. The drc deck judged 173 of the die's 861 windows.
+checks judge a route that had not converged. The routed repair stage did
+not run, and the ECO did not complete on run28 (*scc Run eco*, section 6).
+The drc deck judged 173 of the die's 861 windows.
