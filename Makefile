@@ -23,7 +23,7 @@ KLAYOUT       := QT_QPA_PLATFORM=offscreen klayout -z
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts hold global route repair final views gds signoff scan-shift xcheck power ir image model test clean check-floorplan \
-        check-floorplan-cases early eco-bench eco handoff FORCE
+        check-floorplan-cases early eco-bench eco handoff collect FORCE
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -280,9 +280,18 @@ $(OUT)/eco_cone.tcl: $(OUT)/eco_synth/1_synth.v eco/cone.py scripts/scan_shift.p
 eco: eco-bench $(OUT)/eco_cone.tcl
 	@if [ "$$(realpath -m $(OUT))" = "$$(realpath -m $(BASE))" ]; then echo "OUT must name the ECO's own folder, not BASE"; exit 1; fi
 	@test -f $(BASE)/6_final.odb || { echo "no routed base database $(BASE)/6_final.odb"; exit 1; }
+	$(MAKE) OUT=$(OUT) BASE=$(BASE) $(OUT)/6_eco.done
+	$(MAKE) ECO_FOLDER=1 OUT=$(OUT) gds views
+
+# The change and its final stage rerun when the base, the cone or the
+# scripts change
+$(STAMPS)/eco: $(BASE)/6_final.odb $(OUT)/eco_cone.tcl eco/eco.tcl flow/final.tcl flow/droute.tcl $(FUNC_SDC) flow/kit.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),Routing|Detailed routing|ECO)
+
+$(OUT)/6_eco.done: $(STAMPS)/eco
 	$(call run,5_eco,ECO_BASE=$(BASE) $(OPENROAD) eco/eco.tcl)
 	$(call run,6_final,$(OPENROAD) flow/final.tcl)
-	$(MAKE) ECO_FOLDER=1 OUT=$(OUT) gds views
+	@touch $@
 
 # ----------------------------------------------------------------------
 # Hand-off
@@ -313,6 +322,10 @@ endef
 handoff:
 	$(MAKE) OUT=$(BASE) final views
 	$(MAKE) OUT=$(ECO_OUT) BASE=$(BASE) eco
+	$(MAKE) BASE=$(BASE) ECO_OUT=$(ECO_OUT) collect
+
+# Links the views of both built designs into the hand-off folder
+collect:
 	$(call collect,$(BASE),$(HANDOFF)/scc)
 	$(call collect,$(ECO_OUT),$(HANDOFF)/scc_eco)
 

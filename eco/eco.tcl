@@ -734,7 +734,13 @@ if {$until eq "global"} {
   exit
 }
 
-route_again ECO 5 -output_drc $out/5_eco.drc -or_seed $route_seed -verbose 1
+# Each round's database goes to 5_eco_rounds, so that a route stopped for
+# time still leaves its last full round, and the rounds are bounded
+file mkdir $out/5_eco_rounds
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir [file normalize $out/5_eco_rounds]
+route_again ECO 5 -droute_end_iter $eco_route_iterations -output_drc $out/5_eco.drc \
+  -or_seed $route_seed -verbose 1
 
 filler_placement -prefix ECO_FILLER_ $fill_cells
 global_connect

@@ -247,12 +247,57 @@ report file wrote their congestion reports to files with unreadable names
 in the working folder, so every global route of the ECO and of the routed
 repair now names its report.
 
-7 Not run
+7 ECO on run28 with bounded rounds
+==================================
+
+The ECO's detailed routing now writes each round's database to
+5_eco_rounds and ends after the rounds that ``eco_route_iterations`` gives
+(12 after the first), so a route that stops converging still leaves a
+database, and the final stage, GDS and views follow it. ``make THREADS=8
+OUT=build/eco BASE=build/flow eco`` ran again on run28's final database with
+the same change as in section 6 (128 inputs changed, 256 registers removed,
+993 spares, 258 cells added, 0 start cells moved, chains of 2,863 to 2,864
+flops) and the same retry on ``u_encoder.accumulator[731]``'s scan enable
+pin. The rounds went as in section 6 and on from there:
+
+.. code-block:: text
+
+   3975 1200 1142 1097 1093 1090 1085 1072 1071 1070 1067 1044 1042
+
+The first two rounds took 22 and 23 minutes (47 in section 6, where a
+global-route probe shared the machine), the others 1 to 10 minutes, and the
+stage 5,925 s in all with a peak of 47.8 GB. The 1,042 violations are on
+the pins' layers more than in the base:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short              203      7    167      0     87      1     29      0    109      0      9
+   eolKeepOut         117      0     93      0     45      0     27      0      8      0      2
+   Metal Spacing       14      0     15      0      8      0     15      0     20      0      0
+
+The final stage (331 s) reads setup of -279.75 ps at SS, as the base, and
+hold of -30.0 ps at SS and -37.8 ps at FF on the hold queue's scan input
+that the base misses too. The GDS, the Liberty views at SS, TT and FF and
+the SDC of each mode were built from this database. The ECO stage is now
+stamped like the others, so ``make handoff`` and ``make signoff`` rerun it
+only when the base, the cone or the scripts change.
+
+The whole sign-off run of the ECO configuration (``signoff run
+signoff/scc_eco.toml -D eco=build/eco -D base=build/flow -j 10 --record``)
+was started on this database and had passed lock, size, structure, bench,
+design, coverage, frozen (5 of 5, with the 256 removed registers under
+its exception) and gatesim (24 of 24) when this record was written; its
+verdict is not part of it. ``make collect`` linked both designs' routed
+databases, GDS, abstracts, netlists, Liberty views, SPEF, mode SDCs and pin
+order into build/handoff.
+
+8 Not run
 =========
 
-- A routed ECO database: run28's ECO route stopped at 1,070 violations
-  (section 6), so the fill, final stage, GDS, views and sign-off of the ECO
-  have not run, nor ``make handoff``.
-- The ECO's mutants, gate-level, rtl, crossings, timing and layout checks.
-- The lock check of ``signoff/scc_eco.toml``, which includes
-  ``signoff/scc.limits.toml`` as the architecture names it.
+- A converged ECO route: the route of section 7 ended with 1,042
+  violations, most of them M2 and M3 shorts and end-of-line markers that
+  the base does not have. Where they sit against the 256 tie cells and the
+  rerouted nets was not read.
+- The verdict of the ECO's whole sign-off run (section 7).
+- ``signoff run --release`` on either configuration.
