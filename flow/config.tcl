@@ -188,12 +188,22 @@ set fence_rounds     8
 set merge_fence_width 160.0
 set merge_fence_depth 52.0
 
+# The cells that drive only one bank SRAM's inputs (the write data selects)
+# go to the mouth of that bank's channel after global placement, spread over
+# this depth below the row by the rank of their pin along the edge (0 leaves
+# them where the placer put them). On 12 and 28 um channels the move raised
+# the overflow at half reserve from 27,929 to 76,742 and from 22,687 to
+# 48,307 (runs/place_bank_access), so it stays off
+set bank_driver_depth 0
+
 # ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
 # Stitched after placement, headed by the reset synchronizer
 set scan_synchronizer {u_reset_sync.*}
+# Each scan port's own buffer beside its pin (flow/stitch.tcl)
+set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -331,3 +341,8 @@ set eco_hold_buffer   HB2xp67_ASAP7_75t_L
 # Fill within this reach of a new cell, in micrometres and two rows either
 # way, is cleared while the new cells are legalized
 set eco_room 6.0
+
+# Rounds of the ECO's detailed routing. On run28 its violations fell from
+# 3,975 to 1,142 in three rounds and by about one a round after the eighth
+# (runs/eco, section 6)
+set eco_route_iterations 12

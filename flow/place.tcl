@@ -90,6 +90,9 @@ foreach group [[ord::get_db_block] getGroups] {
   odb::dbGroup_destroy $group
 }
 odb::dbRegion_destroy $merge_fence
+if {$bank_driver_depth > 0} {
+  snap_bank_drivers [lindex $bank_staging 0] $bank_driver_depth
+}
 estimate_parasitics -placement
 repair_design
 

@@ -96,3 +96,52 @@ proc fence_unit {label unit box} {
     $unit $count $area $box_area [expr {100.0 * $area / $box_area}]]
   return $region
 }
+
+# Each cell whose output drives only input pins of one bank SRAM goes to the
+# mouth of that bank's channel, just below the row, at the height of the
+# pin's rank along the edge. For the placer such a cell costs the same wire
+# anywhere between its sources and the pin, so it left the write data
+# selects of the western banks under the eastern ones, and their nets
+# crossed the row on M6 (run29). The detailed placer then legalizes them.
+proc snap_bank_drivers {master depth} {
+  set block [ord::get_db_block]
+  set moved 0
+  set skipped 0
+  foreach bank [$block getInsts] {
+    if {[[$bank getMaster] getName] ne $master} {
+      continue
+    }
+    set box [$bank getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach iterm [$bank getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver ""
+      set others 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        } elseif {[$pin getInst] ne $bank} {
+          incr others
+        }
+      }
+      if {$driver eq "" || $others || [llength [$net getBTerms]] || [[$driver getMaster] isBlock]
+          || [$driver isFixed]} {
+        incr skipped
+        continue
+      }
+      # The pin's edge faces the channel
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set rank [expr {double($pin_y - [$box yMin]) / ([$box yMax] - [$box yMin])}]
+      set x [expr {$pin_x < $centre ? [$box xMin] - [ord::microns_to_dbu 3.0] : [$box xMax] + [ord::microns_to_dbu 3.0]}]
+      set y [expr {int([$box yMin] - [ord::microns_to_dbu 2.0] - $rank * [ord::microns_to_dbu $depth])}]
+      $driver setLocation [expr {int($x)}] $y
+      incr moved
+    }
+  }
+  utl::info FLW 103 "Moved $moved bank input drivers to their channel's mouth; $skipped pins have shared or fixed drivers."
+  return $moved
+}

@@ -112,6 +112,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [llength $order]
 }
 
+# Every scan port meets a buffer of its own beside its pin, as the other
+# ports do: the chains are joined after the port buffers went in, and in
+# run28 six scan ports still met a flop directly (sign-off's port_buffers)
+proc port_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [[$in_term getNet] getName]] \
+    -location [port_location $in_term] -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  insert_buffer -buffer_cell $scan_port_buffer -load_pins [get_ports "scan_out\[$chain\]"] \
+    -location [port_location $out_term] -buffer_name scan_out_buffer_$chain -net_name scan_out_net_$chain
+}
+
 utl::info FLW 22 "Scan chains of [join $lengths {, }] flops."
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   utl::error FLW 23 "Scan chains are unbalanced: [join $lengths {, }]."

@@ -83,3 +83,9 @@ run29_place,2026-12-23,placement (scan enable's port buffer cut from timing in g
 run29_hold,2026-12-23,hold repair (placement parasitics; SS setup; SS and FF hold; 4 threads),-52.7,-10449,4.9,,,,,
 run29_global,2026-12-23,global route at half reserve after slew and load repair (global-route parasitics; 4 threads),-336.8,-302666,-40.2,33374,,,,
 eco_run28,2026-12-23,ECO on run28 final database: detailed route of 785 nets stopped after 10 rounds,,,,,1070,,,
+run29_probe,2026-12-23,global-route probe of run29's placed database (half reserve; 4 threads),,,,27929,,,,
+run30_place,2026-12-23,placement with the bank input drivers at their channel mouth (4 threads; probe),-33.6,-377.4,24.9,76742,,22692.6,162192,
+run31_place,2026-12-23,placement with bank channels of 20 um (4 threads; probe),-9.4,-162.7,25.0,24772,,22620.9,161806,
+run32_place,2026-12-23,placement with bank channels of 28 um (4 threads; probe),-7.9,-95.8,24.7,22687,,22643.0,162026,
+run33_place,2026-12-23,placement with bank channels of 28 um and the bank input drivers at their channel mouth (4 threads; probe),-7.9,-121.3,24.7,48307,,22695.7,162265,
+eco2_run28,2026-12-23,ECO on run28 final database: detailed route of 785 nets in 13 bounded rounds; final stage,-279.75,-442503,-37.8,,1042,,,

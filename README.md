@@ -56,12 +56,33 @@ ABC delay target of the synthesis script never reached ABC and has gone,
 with the netlist unchanged byte for byte.
 
 The late change ran as an ECO on run28's final database (runs/eco.rst,
-section 6): 128 register inputs changed, 256 dead registers removed, no
-start cell moved, the chains balanced, and the change's endpoints meet
-setup and hold on global-route parasitics. Its detailed route stopped
-converging at 1,070 violations, many of them new on M2 and M3, so no routed
-ECO database, ECO views or ECO sign-off exist yet, and release 1.0 has not
-been made.
+sections 6 and 7): 128 register inputs changed, 256 dead registers removed,
+no start cell moved and the chains balanced. Its detailed route is now
+bounded to 13 rounds and keeps each round's database, and it ended with
+1,042 violations (M2 and M3 shorts and end-of-line markers that the base
+does not have), so the ECO's final database, GDS, Liberty views at SS, TT
+and FF and mode SDCs exist but are not clean. Its final stage reads setup
+of -279.75 ps at SS and hold of -37.8 ps at FF, as the base. The ECO stage
+is stamped by content, so `make handoff` and `make signoff` rerun it only
+when its inputs change. The whole sign-off run of the ECO configuration was
+started on that database; its verdict is not recorded here, and release
+1.0 has not been made.
+
+What crosses the bank row on M6 was tallied from run29's route guides
+(runs/place_bank_access.rst). About a quarter of the M6 over the row is
+bank write data from selects placed under other pairs. Moving those
+selects to their bank's channel mouth made global routing far worse
+(27,929 to 76,742 overflow on the placed database), because the 12 um
+channels then carry the demand vertically. Channels of 28 um lowered the
+overflow to 22,687 with placed setup of -7.9 ps, but left M6 over the row
+as it was. That floorplan change has been reviewed without a run and is
+not made yet: the merge fence, the plan's track table and the channel
+width of the plan change with it.
+
+The cts stage now gives every scan port a buffer of its own beside its pin,
+since sign-off's port_buffers check found six scan ports meeting a flop
+directly in run28. This has run only on a copy of run29's tree-built
+database, not through the cts stage.
 
 Earlier passes (run16, run17, run21 to run25) are recorded in runs/ and
 summarized in runs/runs.csv.
@@ -93,7 +114,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Placed WNS at SS (ideal clocks) | no worse than -45 ps | -18.3 ps, TNS -0.13 ns (run29, scan enable cut from timing in global placement, 4 threads); -97.7 ps, TNS -41.6 ns (run25, bank read data gated by reader, worst paths elsewhere); -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | place_scan_slew (run29), route_channels, route_bankrow, place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
 | Setup and hold after the clock tree | 0 ps | setup -52.7 ps, TNS -10.4 ns, hold +4.9 ps, 2,315 hold buffers (run29); setup -172.1 ps, TNS -52.1 ns, hold +8.5 ps after hold repair, 2,207 hold buffers (run25, bank read data gated by reader); setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | place_scan_slew (run29), route_channels (run25), route_bankrow (run21), route_full (run17) |
-| Global routing | no overflow at half of each layer kept | 33,374 on run29; 33,078 after five extra rounds, 2.32 m of wire, on the tree-built database with one cut a supply stack (run28); 39,788 with four cuts on the same placement (run25); 41,460 on run21's placement without the tree; run16 had none at reserves of 0.05 to 0.3 | place_scan_slew (run29), route_detail (run28), route_grid, route_bankrow (run21), route_full (run16) |
+| Global routing | no overflow at half of each layer kept | probes of placed databases: 27,929 on run29, 22,687 with 28 um bank channels (run32), 76,742 with the write data selects at the channel mouths (run30); 33,374 on run29's global-route stage; 33,078 after five extra rounds, 2.32 m of wire, on the tree-built database with one cut a supply stack (run28); 39,788 with four cuts on the same placement (run25); 41,460 on run21's placement without the tree; run16 had none at reserves of 0.05 to 0.3 | place_bank_access (run29 probe to run33), place_scan_slew (run29), route_detail (run28), route_grid, route_bankrow (run21), route_full (run16) |
 | Setup on global-route parasitics | 0 ps | -336.8 ps, TNS -303 ns, hold -40.2 ps after slew and load repair (run29, merge reset register into its sync-reset loads); -316.8 ps, TNS -560 ns, hold -32.9 ps after slew and load repair only (run28, timing repair there off); -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | place_scan_slew (run29), route_detail (run28), route_full (run17, run16) |
 | Detailed routing | no violation | 163 violations after 13 rounds at half reserve, all on M4 to M7, stopped for time (80,890 after the first round, 11,008 after the second); sign-off's lvs trace finds 34 shorts, and its drc deck fails M7.W.2 only (473 markers) on the 173 windows judged (run28); 114,541 after one round in run16 | route_detail (run28), route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
@@ -141,6 +162,7 @@ project's own netlist checks. It prints `N passed, N failed`.
 | `make eco-bench OUT=build/eco` | the late change's `forward_mask` run on the frozen and the patched RTL, from a patched copy under OUT |
 | `make eco OUT=build/eco BASE=build/flow` | the late change on the base's routed database: patched synthesis, changed cone, placement, repair, routing, final stage, GDS and views |
 | `make handoff` | routed database, GDS, abstract, Liberty, netlist, SPEF, mode SDCs and pin order of the base and the ECO, in `build/handoff` |
+| `make collect` | links the views of the built base and ECO into `build/handoff` without building |
 | `make signoff` | the ECO on the base, then `signoff run` of both configurations in every mode and group with `--record`, and the scan shift, four-state, SLVT, clock and floorplan checks (`scripts/signoff.sh`) |
 | `make ir` | static drop estimate at placement |
 | `make power` | workload power at TT from the final netlist's simulated activity (`scripts/power.sh`) |
