@@ -299,5 +299,7 @@ order into build/handoff.
   violations, most of them M2 and M3 shorts and end-of-line markers that
   the base does not have. Where they sit against the 256 tie cells and the
   rerouted nets was not read.
-- The verdict of the ECO's whole sign-off run (section 7).
+- The verdict of the ECO's whole sign-off run (section 7). The run
+  stopped after gatesim, when the build disk filled, and wrote no
+  figures to runs/signoff.csv.
 - ``signoff run --release`` on either configuration.
