@@ -116,7 +116,7 @@ ROUTE_REPAIR := $(shell echo 'source flow/config.tcl; puts $$route_repair' | tcl
 ROUTED       := $(OUT)/$(if $(filter 1,$(ROUTE_REPAIR)),5_repair.odb,5_route.odb)
 
 $(STAMPS)/repair: $(OUT)/5_route.odb flow/repair.tcl flow/droute.tcl $(FUNC_SDC) flow/kit.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^),Scan|Placement|Clock tree|Routing|Global routing|Detailed routing|Routed repair,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call stamp,$(filter-out FORCE,$^),Scan|Placement|Clock tree|Routing|Global routing|Detailed routing|Routed repair)
 
 $(OUT)/5_repair.odb: $(STAMPS)/repair
 	$(call run,5_repair,$(OPENROAD) flow/repair.tcl)
@@ -263,8 +263,12 @@ eco-bench: $(OUT)/bench_frozen/bench $(OUT)/bench_patched/bench
 	@grep -q "^BENCH PASS" $(OUT)/bench_patched.log || { echo "forward_mask fails on the patched RTL"; exit 1; }
 	@echo "forward_mask fails on the frozen RTL and passes on the patched RTL"
 
-# Patched RTL at SS, with the frozen synthesis script
-$(OUT)/eco_synth/1_synth.v: $(ECO_SRC)/design.json flow/synth.tcl flow/kit.tcl flow/config.tcl
+# Patched RTL at SS, with the frozen synthesis script. Of the flow settings
+# it reads the kit's and the synthesis section, as the base's synthesis does
+$(STAMPS)/eco_synth: $(ECO_SRC)/design.json flow/synth.tcl flow/kit.tcl FORCE
+	$(call stamp,$(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(RTL_FILES)) flow/synth.tcl flow/kit.tcl,Synthesis)
+
+$(OUT)/eco_synth/1_synth.v: $(STAMPS)/eco_synth
 	@mkdir -p $(@D)
 	$(call run,eco_synth,FLOW_OUT=$(@D) RTL_FILES="$(addprefix $(ECO_SRC)/,$(RTL_FILES))" yosys -c flow/synth.tcl)
 

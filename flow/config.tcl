@@ -288,11 +288,13 @@ set route_timing_repair 0
 # Detailed routing
 # ----------------------------------------------------------------------
 
-# Rounds of detailed routing. A pass that must end by a given time sets
-# ROUTE_ITERATIONS: the router has no checkpoint, and a stopped run leaves
-# nothing. On this block the first round alone takes 80 minutes at 8 threads
-# (runs/route_first).
-set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+# Rounds of detailed routing. On run28 the violations fell from 80,890 to
+# 163 in 13 rounds (2 h 25 min at 8 threads), and 11 more rounds on round
+# 12's database left 192, so while the guides overflow the stage stops after
+# 13 and the routed repair's rounds go on from there (runs/route_detail,
+# sections 3 and 6). Each round writes its database to 5_route_rounds
+# (flow/detail.tcl); a pass that must end sooner sets ROUTE_ITERATIONS.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 13}]
 set route_seed       1
 # Fill of every flavour in use: the placer fills each gap with cells of its
 # neighbours' threshold implant (DPL-0050 otherwise)
@@ -320,6 +322,11 @@ set repair_setup_guard    20
 set repair_hold_endpoints 400
 set repair_hold_chain     4
 set repair_hold_cells     {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Rounds of the repair's detailed routing, bounded as the ECO's are, each
+# round's database written to 5_repair_rounds. The ECO's rounds lowered its
+# violations by about one a round after the eighth (runs/eco, sections 6
+# and 7)
+set repair_route_iterations 10
 
 # ----------------------------------------------------------------------
 # ECO

@@ -387,7 +387,11 @@ write_db $out/5_repair_global.odb
 # Detailed routing
 # ----------------------------------------------------------------------
 
-route_again repair 3 -droute_end_iter $route_iterations -output_drc $out/5_repair.drc \
+# Each round's database is kept, so that a run stopped for time leaves one
+file mkdir $out/5_repair_rounds
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir [file normalize $out/5_repair_rounds]
+route_again repair 3 -droute_end_iter $repair_route_iterations -output_drc $out/5_repair.drc \
   -or_seed $route_seed -verbose 1
 
 # ----------------------------------------------------------------------
