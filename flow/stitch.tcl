@@ -119,6 +119,9 @@ proc port_location {bterm} {
   set box [$bterm getBBox]
   return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
 }
+# The chains were joined in the database behind the estimator's back, and
+# the resizer stops on that state (EST-0104), so the estimate is made again
+estimate_parasitics -placement
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   insert_buffer -buffer_cell $scan_port_buffer -net [get_nets [[$in_term getNet] getName]] \
