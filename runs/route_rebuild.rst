@@ -9,8 +9,8 @@ The build folder was empty at the start of this pass, so every stage ran
 again from the committed files.
 
 - run34 is the committed flow at 8 threads: commit d7c2316 through
-  placement, and commit 0c7f31e with the stitching fix of section 2
-  (commit after it) from the tree on. It is run29's flow (the scan
+  placement, commit 315c28b (the stitching fix of section 2) for the tree
+  and hold repair, and the same flow for global and detailed routing. It is run29's flow (the scan
   enable's port buffer cut from timing during global placement), with the
   scan ports buffered at stitching, detailed routing bounded at 13 rounds
   and the routed repair's rounds bounded and kept.
@@ -125,13 +125,54 @@ register. The wires that cross are the buffer's own read path, not the
 decoder's logic as *scc Run place_bank_access* had it. Not tried: turning the second buffer to face east, or keeping
 the output register in the channel.
 
-5 Detailed routing and final stage
-==================================
+5 Detailed routing
+==================
 
-To be filled from the run.
+The route stage started on run34's global-route database at 8 threads,
+bounded at 13 rounds (flow/config.tcl). Its first round took 74 min 30 s
+(cpu time 9 h 10 min, peak 47.8 GB), against 30 min 46 s for run28's
+first round at the same thread count, so this machine routes about 2.4
+times slower, and nothing else ran beside it. The first round left about
+what run28's did:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 81532.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    476      0   2005      0    753      0    155      0
+   EOL                  0   3324      0    251      0    249      0    203      0    296      0     92
+   Metal Spacing      694   1124      0    808      0    616      0    973      0  10874      0    308
+   Recheck             16  10748      0   7853      0   3343      0    972      0     81      0     34
+   Short                0   3631     46    672     18   2218    310    673    180   1504     18    506
+   eolKeepOut           0  19561      0    993      0   1420      0   1711      0   1814      0      8
+
+The second round took 91 min 59 s, with up to 10 GB in swap, and left
+10,561 violations (run28: 11,008 after 33 min 31 s), most of them M2
+end-of-line keep-out (3,246) and M6 spacing (2,587):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10561.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    120      0     63      0    124      0     34      0
+   EOL                  0    702      0     56      0     84      0     16      0     28      0      9
+   Metal Spacing      289    118      0    319      0     73      0    131      0   2587      0     46
+   Recheck              6    424      0    327      0     43      0      2      0      0      0      0
+   Short                0    282      4     38      0     87      3     39      2    288      2    170
+   eolKeepOut           0   3246      0    209      0    318      0     86      0    174      0     11
+
+Both rounds wrote their databases (5_route_rounds/drt_iter0.odb and
+drt_iter1.odb). The pass ended during the third round, which stopped the
+router; ``ROUTE_FROM_ROUND=1`` with ``ROUTE_MORE`` goes on from the second
+round's database. So run34 has no routed database yet, and the
+base of record for sign-off stays run28, whose figures are in
+*scc Run route_detail*.
 
 6 Not run
 =========
 
-- run35's tree, hold repair and global route at 8 threads; it ran at 6.
-- The routed repair stage, the ECO and the whole sign-off run on run34.
+- Rounds 3 to 13 of run34's detailed routing, its final stage, the routed
+  repair stage, the ECO and the whole sign-off run on run34.
+- run35's stages at 8 threads; it ran at 6, beside run34.
+- A placement that turns the second read-return buffer to face east, or
+  keeps the L2 read unit's output register in the decoder's channel.

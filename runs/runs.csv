@@ -89,3 +89,12 @@ run31_place,2026-12-23,placement with bank channels of 20 um (4 threads; probe),
 run32_place,2026-12-23,placement with bank channels of 28 um (4 threads; probe),-7.9,-95.8,24.7,22687,,22643.0,162026,
 run33_place,2026-12-23,placement with bank channels of 28 um and the bank input drivers at their channel mouth (4 threads; probe),-7.9,-121.3,24.7,48307,,22695.7,162265,
 eco2_run28,2026-12-23,ECO on run28 final database: detailed route of 785 nets in 13 bounded rounds; final stage,-279.75,-442503,-37.8,,1042,,,
+run34_place,2026-12-23,placement (committed flow from an empty build folder; 8 threads; as run29),-18.26,-132.8,24.88,,,,,
+run34_cts,2026-12-23,tree and chains with scan port buffers (placement parasitics; 8 threads),-34.43,-8983,,,,,,
+run34_hold,2026-12-23,hold repair (placement parasitics; SS setup; SS and FF hold; 8 threads; as run29),-52.74,-10449,4.87,,,,,
+run34_global,2026-12-23,global route at half reserve after slew and load repair (global-route parasitics; 8 threads),-397.29,-539247,-61.15,33683,,,,
+run34_route1,2026-12-23,detailed route: first round (8 threads; 74.5 min),,,,,81532,,,
+run35_place,2026-12-23,placement with bank channels of 28 um and a merge fence of 216 um (6 threads),-9.32,-125.4,24.85,,,,,
+run35_hold,2026-12-23,hold repair of run35 (placement parasitics; 6 threads),-142.20,-4330,-3.37,,,,,
+run35_global,2026-12-23,global route of run35 at half reserve after slew and load repair (global-route parasitics; 6 threads),-344.17,-545962,-71.48,37998,,,,
+run34_route2,2026-12-23,detailed route: second round (8 threads; 92.0 min; stopped in the third),,,,,10561,,,

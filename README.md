@@ -81,8 +81,25 @@ width of the plan change with it.
 
 The cts stage now gives every scan port a buffer of its own beside its pin,
 since sign-off's port_buffers check found six scan ports meeting a flop
-directly in run28. This has run only on a copy of run29's tree-built
-database, not through the cts stage.
+directly in run28. Its first run through the stage stopped on the
+estimator's state after the chain joins (EST-0104) and was fixed by
+estimating again before the buffers (runs/route_rebuild.rst, section 2).
+
+run34 rebuilt the committed flow from an empty build folder at 8 threads
+(runs/route_rebuild.rst). Placement and hold repair gave run29's figures
+exactly, and its global route overflows by 33,683 (M6 14,090, M4 9,973),
+with setup of -397.3 ps on global-route parasitics. The 28 um bank
+channels with a merge fence over the outer channels went through the tree,
+hold repair and global routing as run35 and overflowed more (37,998, with
+4% more wire), so the 12 um channels stay. The south-edge overflow beside
+the second read-return buffer (3,378 in both runs) is that buffer's own read
+path: its west-facing pins feed cells in the decoder's channel, which drive
+the L2 read unit's output register placed east of the buffer, so the bits
+cross back over the macro. run34's detailed route left 81,532 violations
+after its first round and 10,561 after its second (run28: 80,890 and
+11,008), at about 2.4 times run28's time a round on this machine, and the
+pass ended in its third round; each round's database is kept. run28
+remains the base of record for sign-off.
 
 Earlier passes (run16, run17, run21 to run25) are recorded in runs/ and
 summarized in runs/runs.csv.
@@ -113,10 +130,10 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Hold at sign-off | 0 ps | -43.2 ps at FF (91 endpoints behind scan_in[6]), -38.4 ps at TT, -34.9 ps at SS, in both modes (run28); -24.1 ps at FF in run17 | route_detail (run28), route_full (run17) |
 | Placed WNS at SS (ideal clocks) | no worse than -45 ps | -18.3 ps, TNS -0.13 ns (run29, scan enable cut from timing in global placement, 4 threads); -97.7 ps, TNS -41.6 ns (run25, bank read data gated by reader, worst paths elsewhere); -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | place_scan_slew (run29), route_channels, route_bankrow, place_gate_enables |
 | Hold at placement | 0 ps | +25.2 ps (ideal clock) | place_gate_enables |
-| Setup and hold after the clock tree | 0 ps | setup -52.7 ps, TNS -10.4 ns, hold +4.9 ps, 2,315 hold buffers (run29); setup -172.1 ps, TNS -52.1 ns, hold +8.5 ps after hold repair, 2,207 hold buffers (run25, bank read data gated by reader); setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | place_scan_slew (run29), route_channels (run25), route_bankrow (run21), route_full (run17) |
-| Global routing | no overflow at half of each layer kept | probes of placed databases: 27,929 on run29, 22,687 with 28 um bank channels (run32), 76,742 with the write data selects at the channel mouths (run30); 33,374 on run29's global-route stage; 33,078 after five extra rounds, 2.32 m of wire, on the tree-built database with one cut a supply stack (run28); 39,788 with four cuts on the same placement (run25); 41,460 on run21's placement without the tree; run16 had none at reserves of 0.05 to 0.3 | place_bank_access (run29 probe to run33), place_scan_slew (run29), route_detail (run28), route_grid, route_bankrow (run21), route_full (run16) |
-| Setup on global-route parasitics | 0 ps | -336.8 ps, TNS -303 ns, hold -40.2 ps after slew and load repair (run29, merge reset register into its sync-reset loads); -316.8 ps, TNS -560 ns, hold -32.9 ps after slew and load repair only (run28, timing repair there off); -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | place_scan_slew (run29), route_detail (run28), route_full (run17, run16) |
-| Detailed routing | no violation | 163 violations after 13 rounds at half reserve, all on M4 to M7, stopped for time (80,890 after the first round, 11,008 after the second); sign-off's lvs trace finds 34 shorts, and its drc deck fails M7.W.2 only (473 markers) on the 173 windows judged (run28); 114,541 after one round in run16 | route_detail (run28), route_full (run16) |
+| Setup and hold after the clock tree | 0 ps | setup -52.7 ps, TNS -10.4 ns, hold +4.9 ps (run34 at 8 threads, as run29); 2,315 hold buffers (run29); setup -172.1 ps, TNS -52.1 ns, hold +8.5 ps after hold repair, 2,207 hold buffers (run25, bank read data gated by reader); setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | route_rebuild (run34), place_scan_slew (run29), route_channels (run25), route_bankrow (run21), route_full (run17) |
+| Global routing | no overflow at half of each layer kept | 33,683 on run34's global-route stage (M6 14,090, M4 9,973, 2.36 m of wire), 37,998 with 28 um bank channels and a 216 um merge fence after the tree and hold repair (run35); probes of placed databases: 27,929 on run29, 22,687 with 28 um bank channels (run32), 76,742 with the write data selects at the channel mouths (run30); 33,374 on run29's global-route stage; 33,078 after five extra rounds, 2.32 m of wire, on the tree-built database with one cut a supply stack (run28); 39,788 with four cuts on the same placement (run25); 41,460 on run21's placement without the tree; run16 had none at reserves of 0.05 to 0.3 | route_rebuild (run34, run35), place_bank_access (run29 probe to run33), place_scan_slew (run29), route_detail (run28), route_grid, route_bankrow (run21), route_full (run16) |
+| Setup on global-route parasitics | 0 ps | -397.3 ps, TNS -539 ns, hold -61.2 ps after slew and load repair (run34, 8 threads); -336.8 ps, TNS -303 ns, hold -40.2 ps after slew and load repair (run29, merge reset register into its sync-reset loads); -316.8 ps, TNS -560 ns, hold -32.9 ps after slew and load repair only (run28, timing repair there off); -132.8 ps, TNS -60 ns, hold -21.1 ps after repair (run17, fanout bound and repair at global routing); -302.5 ps, TNS -463 ns, hold +0.6 ps in run16 | route_rebuild (run34), place_scan_slew (run29), route_detail (run28), route_full (run17, run16) |
+| Detailed routing | no violation | run34: 81,532 after the first round, 10,561 after the second, stopped in the third for time; run28: 163 violations after 13 rounds at half reserve, all on M4 to M7, stopped for time (80,890 after the first round, 11,008 after the second); sign-off's lvs trace finds 34 shorts, and its drc deck fails M7.W.2 only (473 markers) on the 173 windows judged (run28); 114,541 after one round in run16 | route_rebuild (run34), route_detail (run28), route_full (run16) |
 | Quad rate, conflict-free hits | >= 99.9% | 100.0% | bench `+test=workload` |
 | Hit latency | <= 8 cycles | 6 (workload), 8 (all runs) | bench, all runs |
 | Tile encode cycles x lanes | <= 16 | 8 x 2 = 16 | bench `+test=workload` |
