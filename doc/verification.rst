@@ -25,6 +25,7 @@ tb/scc_l2_memory.sv               L2 model: sparse beat memory, read credits,
                                   read latency, write back-pressure, reset
 tb/scc_tb.sv                      stimulus, driver, monitor, checks and runs
 tests/unit/scc_reference_tb.sv    hand-worked cases of the reference model
+tests/unit/scc_l2_memory_tb.sv    reset window of the L2 model's read check
 tests/cases/                      directed cases of the ingress alone, with a
 ingress_stalled_head_tb.sv        head that the tile table refuses
 ================================= ==============================================
@@ -45,7 +46,10 @@ latency and optional jitter, with no back-pressure. l2_write_ready is always
 high, random, toggling every cycle, or high one cycle in four, and the bench
 can hold it low whatever the pattern. The model is
 reset with the block by rst_n, drops its outstanding reads, and grants no
-credit and no return in the first four cycles after rst_n rises.
+credit and no return in the first four cycles after rst_n rises. While
+rst_n is low it flags a read request in every cycle from the one that
+starts at the fourth rising edge after rst_n falls, where *scc Interface
+Specification*, section 4, closes l2_read_valid.
 
 The reference model is checked on its own by tests/unit/scc_reference_tb.sv,
 which holds hand-worked cases of the test, the operations, the fold with and
@@ -53,6 +57,16 @@ without overflow, the summary, the class entry and the encoding of coded and
 uncoded tiles, and a round trip of 300 random tiles through encoding and
 decoding. It is built with ``verilator --binary --timing`` on
 tb/scc_reference.sv and the test, and prints REFERENCE PASS.
+
+The reset window of the L2 model is checked by tests/unit/scc_l2_memory_tb.sv.
+It lowers rst_n right after a rising edge and holds l2_read_valid high in
+the cycles that start at that edge and at the next two, three, four or six
+edges. The model must accept the first two cases and flag one and three
+requests in the others. The test is built with ``verilator --binary
+--timing`` on tb/scc_l2_memory.sv and the test, and prints one PASS or FAIL
+line for each case, then L2 MODEL PASS or L2 MODEL FAIL. The model of
+commit 3916e83 fails it, because it flagged the request in the cycle that
+starts at the third edge, which the interface allows.
 
 The ingress is tested alone by tests/cases/ingress_stalled_head_tb.sv in
 the one case of *scc Stencil and Coverage Compressor: Specification*,

@@ -109,6 +109,7 @@ module scc_l2_memory (
     credits_to_grant   = 0;
     credits_held       = 0;
     hold_cycles        = 0;
+    reset_cycles       = 0;
     error_count        = 0;
     write_count        = 0;
     read_count         = 0;
@@ -150,8 +151,9 @@ module scc_l2_memory (
       l2_read_data_valid <= 1'b0;
       l2_write_ready     <= 1'b0;
 
-      // The block's reset synchronizer lets a request through in the first three cycles
-      if (l2_read_valid && reset_cycles >= 3) begin
+      // Requests close at the fourth edge after rst_n falls, so the fifth
+      // edge is the first to sample a cycle that must carry none
+      if (l2_read_valid && reset_cycles >= 4) begin
         report_error("read request while rst_n is low");
       end
       reset_cycles++;

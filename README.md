@@ -169,7 +169,7 @@ M more rounds on that database; all count as inputs of the stage.
 | `doc/` | specification, interface, integration notes, verification, models and design review |
 | `runs/` | runs table and run records |
 | `scripts/` | CI steps, `make signoff`, the project's own checks (floorplan, supply, scan shift, four-state, SLVT share, clock report), and the routing probes (global route with cut lines, first detailed rounds, congestion and cut tallies) |
-| `tests/` | reference-model unit bench and the failing cases of the project's own checks |
+| `tests/` | unit benches of the reference model and the L2 model, and the failing cases of the project's own checks |
 
 ## Known gaps
 
@@ -196,9 +196,7 @@ pipeline model never queues two writes to one location, and it checks the
 queue clause in the form that counts two arrivals in every pair, while the
 RTL counts an arrival only against a pair with a known merge write. Each
 queue entry's clock gate takes its enable from a few gates behind the S6
-registers rather than from a register of its own. The L2 model flags
-l2_read_valid from the third rising edge after rst_n falls, one edge earlier
-than the interface allows, which could fail a correct run. The flow does not
+registers rather than from a register of its own. The flow does not
 stop when global placement diverges (run37).
 
 The clock nets above the leaves get their double-spacing rule after global
