@@ -487,11 +487,7 @@ module scc_tb;
   function automatic int compare_content(input logic [23:0] tile, input tile_t content);
     tile_image_t  image;
     logic [511:0] line;
-    logic [511:0] beat;
-    logic [63:0]  difference;
     logic [31:0]  entry;
-    int           beats;
-    int           first;
     int           mismatches;
 
     image      = encode_tile(content);
@@ -502,8 +498,19 @@ module scc_tb;
       fail($sformatf("tile %06h class entry got %08h expected %08h", tile, entry, entry_word(image.entry)));
       mismatches++;
     end
-    beats = int'(image.entry.beats);
-    for (int i = 0; i < beats; i++) begin
+    return mismatches + compare_beats(tile, image);
+  endfunction
+
+  // Data beats alone, as an eviction leaves them. The new class entry stays
+  // dirty in the class cache until a flush or a class-cache miss.
+  function automatic int compare_beats(input logic [23:0] tile, input tile_image_t image);
+    logic [511:0] beat;
+    logic [63:0]  difference;
+    int           first;
+    int           mismatches;
+
+    mismatches = 0;
+    for (int i = 0; i < int'(image.entry.beats); i++) begin
       beat       = l2.read_beat(data_address(data_base, tile, i));
       difference = byte_difference(beat, image.data[i], image.enables[i]);
       if (difference != '0) begin
@@ -1839,6 +1846,162 @@ module scc_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Test: eviction of a tile whose last write waits in a write queue
+  // ----------------------------------------------------------------------
+
+  // Each trial first uses every resident tile, so the clock hand must sweep
+  // once and take the slot where it stands, which holds the target tile.
+  // One quad of the target is replaced, in odd trials in half of each pixel,
+  // which raises the target's class from one to two. From the fourth quad
+  // on its bank pair is read in every cycle that the throttle allows, so
+  // that the write waits in the pair's queue. A miss follows the write by
+  // 7 quads, where the target becomes a victim while the write still
+  // waits, or by 6 or 8 quads around that cycle. The reads of the pair go
+  // on while the encoder reads the victim.
+  localparam int QUEUED_TRIALS = 16;
+
+  task automatic test_queued_eviction();
+    logic [23:0] slot_tiles [64];
+    logic [23:0] victims [$];
+    logic [3:0]  victim_quads [$];
+    logic [7:0]  victim_values [$];
+    logic [3:0]  members [$];
+    logic [3:0]  others [$];
+    logic [27:0] recent [$];
+    logic [27:0] location;
+    logic [23:0] target;
+    logic [23:0] newcomer;
+    logic [3:0]  target_quad;
+    logic [7:0]  value;
+    logic [63:0] coverage;
+    logic        clash;
+    quad_t       check;
+    longint      start;
+    int          hand;
+    int          pair;
+    int          distance;
+    int          slot;
+    string       outcome;
+    int          evictions;
+    int          hits;
+
+    // 64 one-fragment tiles, filled in order into slots 0 to 63
+    for (int i = 0; i < 64; i++) begin
+      slot_tiles[i] = tile_number(i, 24'h170000);
+      for (int q = 0; q < 16; q++) begin
+        push(replace_quad(slot_tiles[i], 4'(q), '1, 8'(17 * q + i + 1)));
+      end
+    end
+    wait_drain();
+
+    hand = 0;
+    hits = 0;
+    for (int trial = 0; trial < QUEUED_TRIALS; trial++) begin
+      pair     = trial % 4;
+      distance = (trial < 8) ? 7 : (trial < 12) ? 6 : 8;
+
+      // Every resident tile used since the hand last passed
+      foreach (slot_tiles[i]) begin
+        push(source.quad(slot_tiles[i], 4'(source.below(16)), STYLE_PROBE));
+      end
+      wait_drain();
+
+      members.delete();
+      others.delete();
+      for (int quad = 0; quad < 16; quad++) begin
+        if (bank_of(4'(quad)) == 2'(pair)) begin
+          members.push_back(4'(quad));
+        end else begin
+          others.push_back(4'(quad));
+        end
+      end
+      target      = slot_tiles[hand];
+      target_quad = members[source.below(4)];
+      newcomer    = tile_number(100 + trial, 24'h170000);
+      coverage    = (trial % 2 == 1) ? {4{16'h00ff}} : '1;
+      value       = 8'(8'h81 + 8'(7 * trial));
+      do begin
+        clash = 1'b0;
+        for (int b = 0; b < 16; b++) begin
+          clash |= model[target].staging[target_quad][8*b +: 8] == value;
+        end
+        if (clash) begin
+          value++;
+        end
+      end while (clash);
+
+      // The write, quads of other pairs up to the fourth quad, then reads of
+      // the pair by tiles away from the hand, none within four quads of the
+      // same location, with the miss spliced in
+      start = cycle;
+      recent.delete();
+      for (int k = 0; k < 40; k++) begin
+        if (k == distance) begin
+          push(replace_quad(newcomer, 4'(source.below(16)), '1, 8'(8'h40 + 8'(trial))));
+          continue;
+        end
+        if (k == 0) begin
+          push(replace_quad(target, target_quad, coverage, value));
+          recent.push_back({target, target_quad});
+          continue;
+        end
+        do begin
+          location[27:4] = slot_tiles[(hand + 8 + source.below(56)) % 64];
+          location[3:0]  = (k < 4) ? others[source.below(others.size())] : members[source.below(4)];
+          clash = 1'b0;
+          for (int back = 1; back <= 4 && back <= recent.size(); back++) begin
+            clash |= recent[recent.size() - back] == location;
+          end
+        end while (clash);
+        push(source.quad(location[27:4], location[3:0], STYLE_SINGLE));
+        recent.push_back(location);
+      end
+      wait_drain();
+      wait_idle();
+
+      // Victim, the one resident tile with new data beats in L2
+      evictions = 0;
+      slot      = -1;
+      foreach (slot_tiles[i]) begin
+        if (last_data_write.exists(slot_tiles[i]) && last_data_write[slot_tiles[i]] > start) begin
+          evictions++;
+          slot = i;
+        end
+      end
+      if (evictions != 1) begin
+        fail($sformatf("queued eviction trial %0d: %0d resident tiles written to L2 for one miss", trial, evictions));
+        continue;
+      end
+      outcome = (slot == hand) ? "the target" : $sformatf("slot %0d", slot);
+      $display("INFO queued eviction trial %0d: pair %0d, miss %0d quads after the write, victim %s", trial, pair,
+               distance, outcome);
+      if (slot == hand) begin
+        hits++;
+        void'(compare_beats(target, encode_tile(model[target])));
+        victims.push_back(target);
+        victim_quads.push_back(target_quad);
+        victim_values.push_back(value);
+      end
+      slot_tiles[slot] = newcomer;
+      hand = (slot + 1) % 64;
+    end
+
+    // Every target refilled and tested for the value of its last write
+    foreach (victims[i]) begin
+      check         = replace_quad(victims[i], victim_quads[i], '1, victim_values[i]);
+      check.compare = COMPARE_EQUAL;
+      check.pass_op = OP_KEEP;
+      push(check);
+    end
+    wait_drain();
+    quiet_flush();
+    $display("INFO queued eviction: %0d of %0d trials evicted the target", hits, QUEUED_TRIALS);
+    if (hits < QUEUED_TRIALS / 2) begin
+      fail($sformatf("only %0d of %0d trials evicted the target", hits, QUEUED_TRIALS));
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
   // Test: write back-pressure
   // ----------------------------------------------------------------------
 
@@ -2281,6 +2444,7 @@ module scc_tb;
     logic [31:0] status;
     logic [23:0] tile;
     logic [7:0]  value;
+    logic [63:0] coverage;
     logic        clash;
     quad_t       quad_offered;
     longint      raise;
@@ -2884,7 +3048,11 @@ module scc_tb;
         start_next_test("queue_replay");
         test_queue_replay();
       end
-      "evict":        test_evict();
+      "evict": begin
+        test_evict();
+        start_next_test("queued_eviction");
+        test_queued_eviction();
+      end
       "backpressure": test_backpressure();
       "overflow":     test_overflow();
       "flush": begin
@@ -2903,6 +3071,7 @@ module scc_tb;
       "conflict_free": test_conflict_free();
       "bank_stress":  test_bank_stress();
       "queue_replay": test_queue_replay();
+      "queued_eviction": test_queued_eviction();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     if (outstanding != 0 || send_queue.size() != 0) begin
