@@ -234,7 +234,7 @@ Plusargs                     Coverage
                              changed and flushed twice
 ============================ =====================================================
 
-Four runs go on with further tests, each of which starts as a run does. The
+Five runs go on with further tests, each of which starts as a run does. The
 block is reset, L2 and the reference model are emptied, the bench's traffic
 state and L2 settings return to their defaults, and the stimulus is drawn
 again from the seed, as when the test runs alone with ``+test=NAME``. The
@@ -258,6 +258,18 @@ Run and test                 Coverage
                              writes of a full queue, and a location written
                              twice two quads apart and read five quads later,
                              with hits in the pair during every second fill
++test=evict, queued_eviction 64 one-fragment tiles filled in slot order, then
+                             16 trials, each of which touches every resident
+                             tile, replaces one quad of the tile at the clock
+                             hand, in every second trial in half of each pixel
+                             so that its class rises from one to two, and reads
+                             its bank pair from the fourth quad on, with a miss
+                             7 quads after the write in 8 trials and 6 or 8
+                             quads after it in the others. Each evicted
+                             target's beats in L2 must equal the reference
+                             encoding, every target is refilled and tested for
+                             the replaced value, and at least 8 trials must
+                             evict the target
 +test=flush, flush_start     eight class-two tiles resident and a CONTROL write,
                              with a hit or a miss offered in each cycle from two
                              before its reg_ack to three after, FLUSH_BUSY clear
@@ -278,11 +290,23 @@ and quad of one of quads n - 2 to n - 4, which it then forwards. The
 testbench draws each hit of a random conflict-free stream until it meets that
 rule, and one hit in ten repeats one of the three quads before the last.
 
+The queued eviction test takes its targets from the victim rule of *scc
+Stencil and Coverage Compressor: Specification*, section 4.2. Once every
+slot has been used since the hand last passed, the hand goes round once and
+takes the first slot that can be a victim from where it stands, so the
+target of a trial is the tile in the slot at the hand. The test reads each
+victim from the data beats that L2 receives, gives its slot to the new tile
+and moves the hand past it. The first read of the pair meets the replaced
+quad's S6 write, which then waits in the queue. With the miss 7 quads after
+the write, the target is chosen while its write still waits there. With 6
+quads the target still has its quad in the merge, so the next slot is
+taken, and with 8 quads the write has already reached the bank.
+
 The random traffic of a test stops generating quads once the test passes
-60,000 cycles, which bounds its time whatever a miss costs. Run alone from a
-Verilator build of the testbench at 0.888 ns, the repeat, hold, flush and
-reset runs, which hold the further tests, take 1.6 s, 2.5 s, 8.7 s and
-4.8 s, and the twelve runs 31 s together.
+60,000 cycles, which bounds its time whatever a miss costs. In the sign-off
+command's bench check on the testbench of commit 4378b86, the repeat, hold,
+evict, flush and reset runs, which hold the further tests, take 1.6 s,
+2.3 s, 3.1 s, 7.0 s and 5.7 s, and the twelve runs 32.5 s together.
 
 4 Figures
 =========
@@ -711,6 +735,30 @@ rst_n falls in 10 of its 12 resets, and reg_ack high in the cycle that starts
 at the third edge for each of the three reads raised in the cycle after rst_n
 falls. Random run seed 1 fails there too, with a quad taken at that edge.
 
+The queued eviction test was checked with a probe of the RTL of commit
+3916e83, kept outside the repository. In each of the 8 trials with the miss
+7 quads after the write, the target's write was in its pair's queue in the
+cycle of the lookup that took the target as victim, and it went to the bank
+in that cycle. In the trials with 6 quads the write was queued too, but the
+target still had its quad in the merge, and with 8 quads the write had left
+the queue. No encoder request met a queued write of its own slot.
+
+The test fails on two copies of the same RTL whose bank arbiter lets the
+encoder take a pair while its queue holds a write. In the first, the
+encoder's grant leaves out the queue, so the encoder reads in a cycle in
+which the queue writes its oldest entry, and it gets the old word at that
+entry's address. The targets then reach L2 with wrong beats, from ``tile
+170000 beat 0: 16 bytes differ, byte 0 got 93 expected 01`` at cycle 3639 on.
+Every refill returns a wrong pass mask, 16 of 80 tiles differ from L2 after
+the flush, and the run ends with 80 errors. In the second, merge_holds leaves
+out the queue, which also lets the queue drop its oldest write in a cycle
+without a merge write, and the run ends with 144 errors and 72 tiles
+different from L2. Both copies were built with the testbench by Verilator and
+run at 0.888 ns with ``+test=queued_eviction``. The first copy also fails the
+workload, hold, evict and backpressure runs and the random runs with seeds 2
+and 3, through the evictions in their random traffic, and passes the other
+six.
+
 The testbench leaves the following unchecked.
 
 - The L2 state that a reset leaves behind an interrupted eviction, since both
@@ -724,6 +772,7 @@ The testbench leaves the following unchecked.
 - Runs with more than 64 tiles since a flush measure no hit latency.
 - Conflict-free streams start from an idle pipeline, and a stream that
   stalls once goes on with timing other than the one it was drawn for.
-- An eviction whose victim's last merge write still waits in a write queue.
-  A probe of encoder reads of a queued word, kept outside the repository,
-  found none in the queue replay run.
+- An encoder request for a word whose write still waits in the queue. The
+  queued eviction test's target write reaches the bank before the encoder
+  asks for its pair, so the test catches an encoder that ignores the queue
+  by the other word that it then reads.

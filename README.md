@@ -38,6 +38,12 @@ bench test that fails on the RTL before it and passes after it:
   (`doc/design_review.rst`, section 5), and the merge pipeline model checks
   it (`runs/model.rst`).
 
+The evict run goes on with evictions of tiles whose last merge write still
+waits in a write queue when the tile is chosen as victim
+(`+test=queued_eviction`, *scc Verification*, section 3). The beats that L2
+receives and a later refill must carry that write, and the test fails on an
+arbiter that lets the encoder read a pair while its queue holds a write.
+
 All twelve bench runs pass on this RTL, and `signoff run --only
 lock,design,bench,coverage,mutants` gives all five checks passed (run of
 commit 1e53f50, this session). The floorplan stage now checks that VDD and
@@ -188,8 +194,7 @@ ingress alone keeps it as a listed miss (`doc/verification.rst`, section 7).
 The items that sign-off has not judged yet are listed in
 `signoff/pending`.
 
-The write queues leave these gaps. No bench run evicts a tile whose last
-write still waits in a queue, and `+test=hold` no longer counts whether its
+The write queues leave these gaps. `+test=hold` no longer counts whether its
 replays fill a queue or read two queued writes (it did so once, 292 and 48
 times, and it fails on both queue faults by its result checks). The merge
 pipeline model never queues two writes to one location, and it checks the
