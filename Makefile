@@ -85,6 +85,7 @@ $(STAMPS)/place: $(OUT)/2_floorplan.odb flow/place.tcl flow/regions.tcl $(FUNC_S
 
 $(OUT)/3_place.odb: $(STAMPS)/place
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
+	@scripts/check_place_log.sh $(OUT)/3_place.log > $(OUT)/3_place.check || { cat $(OUT)/3_place.check; rm -f $@; exit 1; }
 
 $(STAMPS)/ir: $(OUT)/3_place.odb flow/ir.tcl $(FUNC_SDC) flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Power grid)

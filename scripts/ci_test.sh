@@ -56,6 +56,10 @@ own_checks_fail() {
     echo "tests/cases/xcheck_unreset.v: the four-state check passed a bad input"
     ok=1
   fi
+  if scripts/check_place_log.sh tests/cases/place_diverged.txt; then
+    echo "tests/cases/place_diverged.txt: the placement log check passed a bad input"
+    ok=1
+  fi
   if SLVT_DB=tests/cases/slvt_heavy.def openroad -no_init -no_splash -exit scripts/slvt_share.tcl; then
     echo "tests/cases/slvt_heavy.def: the SLVT check passed a bad input"
     ok=1
@@ -71,9 +75,10 @@ mkdir -p build/ci
 # ----------------------------------------------------------------------
 
 step function       signoff_only
-# Placement takes most of the run, so it gets 12 of the 15 cores, a count
-# that stays fixed so that every CI run places alike
-step placement      make place THREADS=12
+# Placement runs at the thread count of the layout runs, since its result
+# depends on the count and the stage now fails on a diverged global
+# placement, which that count is known to avoid
+step placement      make place THREADS=6
 step early          signoff_early
 step floorplan      make check-floorplan
 step floorplan-bad  make check-floorplan-cases
