@@ -22,7 +22,7 @@ KLAYOUT       := QT_QPA_PLATFORM=offscreen klayout -z
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts hold global route repair final views gds signoff scan-shift xcheck power ir image model test clean check-floorplan \
+.PHONY: unit synth floorplan place cts hold global route repair final views gds signoff scan-shift xcheck power ir image model test clean check-floorplan \
         check-floorplan-cases check-supply-cases early eco-bench eco handoff collect FORCE
 
 # ----------------------------------------------------------------------
@@ -374,6 +374,19 @@ collect:
 
 model:
 	$(MAKE) -C model
+
+# Unit benches of the reference model and the L2 model
+UNIT := $(OUT)/unit
+unit:
+	@rm -rf $(UNIT) && mkdir -p $(UNIT)
+	@for bench in scc_reference:tb/scc_reference.sv:"REFERENCE PASS" scc_l2_memory:tb/scc_l2_memory.sv:"L2 MODEL PASS"; do \
+	  name=$${bench%%:*}; rest=$${bench#*:}; model=$${rest%%:*}; verdict=$${rest#*:}; \
+	  verilator --binary --timing -Wno-fatal --top-module $${name}_tb --Mdir $(UNIT)/$$name -o bench \
+	    $$model tests/unit/$${name}_tb.sv > $(UNIT)/$$name.build.log 2>&1 || { tail -20 $(UNIT)/$$name.build.log; exit 1; }; \
+	  $(UNIT)/$$name/bench > $(UNIT)/$$name.log 2>&1; \
+	  grep -qx "$$verdict" $(UNIT)/$$name.log || { tail -20 $(UNIT)/$$name.log; echo "$$name: no $$verdict"; exit 1; }; \
+	  echo "$$name: $$verdict"; \
+	done
 
 test:
 	scripts/ci_test.sh

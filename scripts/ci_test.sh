@@ -75,6 +75,7 @@ mkdir -p build/ci
 # ----------------------------------------------------------------------
 
 step function       signoff_only
+step unit           make unit
 # Placement runs at the thread count of the layout runs, since its result
 # depends on the count and the stage now fails on a diverged global
 # placement, which that count is known to avoid
