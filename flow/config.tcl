@@ -183,6 +183,13 @@ set merge_extra_free 0.10
 # rounds (flow/regions.tcl).
 set fence_units      {u_merge u_encoder u_decoder u_tile_table u_l2_write u_l2_read u_hold_queue
                       u_ingress u_class_cache u_registers u_bank_arbiter}
+# The merge's S6 bank write register carries the top's net name. Left to the
+# votes, it took the unit of its loads, the queue entries of all four pairs,
+# and sat among them up to 170 um from the fold that feeds it, with 223 ps of
+# buffer and wire before its input (run38). It belongs to the merge fence, so
+# that the long wires follow it, where the queue entries and the macros have
+# the whole cycle.
+set fence_members    {u_merge merge_write_data*}
 set fence_fanout     24
 set fence_rounds     8
 set merge_fence_width 160.0

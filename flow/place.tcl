@@ -58,7 +58,7 @@ set merge_screen [create_blockage \
   -max_density [expr {100 * ($place_density - $merge_extra_free)}]]
 
 source flow/regions.tcl
-set labels [unit_labels $fence_units $fence_fanout $fence_rounds]
+set labels [unit_labels $fence_units $fence_fanout $fence_rounds $fence_members]
 set merge_fence [fence_unit $labels u_merge [list \
   [expr {$merge_x - $merge_fence_width / 2}] [expr {$merge_y - $merge_fence_depth}] \
   [expr {$merge_x + $merge_fence_width / 2}] $merge_y]]

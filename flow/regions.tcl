@@ -7,8 +7,11 @@
 # Synthesis flattens the block, so only the registers keep their unit's name
 # (u_merge.s4_bank_word and so on). Every other cell takes the unit that most
 # of its neighbours carry, over nets of at most $fanout pins, in a few
-# rounds. Cells that no round reaches keep no unit.
-proc unit_labels {units fanout rounds} {
+# rounds. Cells that no round reaches keep no unit. Registers that a unit
+# drives out under the top's net name (such as the merge's S6 bank write
+# register, merge_write_data) are named in members, a list of unit and name
+# pattern pairs, and take that unit.
+proc unit_labels {units fanout rounds {members {}}} {
   set block [ord::get_db_block]
   set label [dict create]
   foreach inst [$block getInsts] {
@@ -20,6 +23,11 @@ proc unit_labels {units fanout rounds} {
       if {[string match "${unit}.*" $name] || [string match "\\\\${unit}.*" $name]} {
         dict set label $name $unit
         break
+      }
+    }
+    foreach {unit pattern} $members {
+      if {[string match $pattern $name]} {
+        dict set label $name $unit
       }
     }
   }
