@@ -106,3 +106,14 @@ run37_synth,2026-12-24,synthesis with the shifting write queues (b9c9b63),,,,,,,
 run37_place,2026-12-24,placement (8 threads; global placement diverged and reverted to 20.6% overflow; stopped in the tree stage),-183.36,-255080,24.27,,,,,
 run38_synth,2026-12-24,synthesis with the ring write queues (ff351f5),,,,,,,179181,
 run38_place,2026-12-24,placement (6 threads),-178.52,-103960,24.42,,,,,
+run38_cts,2026-12-25,tree and setup repair (placement parasitics; 8 threads),-224.56,-122363,,,,,,
+run38_hold,2026-12-25,hold repair (placement parasitics; 8 threads; 3146 hold buffers),-224.61,-122213,5.63,,,,,
+run38_global,2026-12-25,global route at half reserve after slew and load repair (global-route parasitics; 8 threads; detailed routing not started),-704.14,-1486720,-35.29,86990,,,,
+run36_probe,2026-12-25,global route probe of run36's placed database (half reserve; 3 threads),,,,22154,,,,
+run38_probe,2026-12-25,global route probe of run38's placed database (half reserve; 3 threads),,,,68149,,,,
+run39_place,2026-12-25,placement with the S6 bank write register in the merge fence (6 threads),-147.33,-12462,25.00,,,24310.2,171705,
+run39_probe,2026-12-25,global route probe of run39's placed database (half reserve; 4 threads),,,,63847,,,,
+run40_synth,2026-12-25,synthesis with the L2 write buffer's empty and full registered (not landed),,,,,,,179758,
+run40_place,2026-12-25,placement of run40's netlist with run39's flow (6 threads; global placement diverged and reverted to 19.7% overflow),-71.94,-19623,24.64,,,24221.2,171870,
+run41_synth,2026-12-25,synthesis of run40's RTL with each pair's merge read word kept as a net (not landed),,,,,,,178903,
+run41_place,2026-12-25,placement of run41's netlist with run39's flow (6 threads),-142.91,-100459,25.30,,,24170.1,171222,
