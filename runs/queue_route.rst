@@ -119,8 +119,8 @@ Run    WNS (ps) TNS (ns) Failing   Global     Overflow  Wire (um)
 run38  -178.5   -104.0   2,530     converged  68,149    2,620,556
 run39  -147.3   -12.5    263       converged  63,847    2,592,604
 run40  -71.9    -19.6    1,045     diverged   46,233    2,474,159
-run41  -142.9   -100.5   3,415     converged  not ended not ended
-run42  not ended                   not ended
+run41  -142.9   -100.5   3,415     converged  -         -
+run42  -        -        -         -          -         -
 ====== ======== ======== ========= ========== ========= ===========
 
 run39 names the S6 bank write register in the merge fence
