@@ -52,7 +52,11 @@ Stage       Time     Result
    Total          6897640       3991560           57.87%            19 / 17 / 86990
 
 The last comparable stage, run34 on the RTL before the repairs, read
-33,683 and 2.36 m. Most of the stage's time went into the resizer's
+33,683 and 2.36 m. The congestion map (runs/pictures/gr_run38_global.png,
+scripts/congestion_map.py) puts the horizontal overflow over the bank
+macros at x = 100 to 300 um, up to 2,034 in the block at x = 150 to
+200 um, y = 160 to 200 um, and the vertical overflow along the row's south
+edge. Most of the stage's time went into the resizer's
 incremental routing over the overflowing guides (1,869 slew misses, 2,661
 buffers). The clock spacing rule went onto 1,849 clock nets above 2,696
 leaf nets as the stage ended (FLW-0041). Detailed routing, the final stage
@@ -124,7 +128,8 @@ run42  -        -        -         -          -         -
 ====== ======== ======== ========= ========== ========= ===========
 
 run39 names the S6 bank write register in the merge fence
-(flow/config.tcl, fence_members), and placed TNS fell by a factor of
+(runs/pictures/place_run39.png). The change is in
+flow/config.tcl (fence_members), and placed TNS fell by a factor of
 eight. Its worst paths now start at the L2 write buffer's pointers and run
 through the producer handshake into the encoder's bank requests and the
 bank addresses (960 ps of data path into a pointer macro's address pin).
