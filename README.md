@@ -141,8 +141,9 @@ Debian package rumur. All run on the ASAP7 platform under `$FLOW_HOME`.
 
 The test command is `make test`, which runs `scripts/ci_test.sh`: the function
 checks of the sign-off command (lock, design, bench, coverage, mutants), the
-flow through placement with the supply check of the floorplan, `signoff run
---early` on the placed database, the floorplan target check with its failing
+unit benches, the flow through placement at 6 threads with the supply check
+of the floorplan and the placement log check, `signoff run --early` on the
+placed database, the floorplan target check with its failing
 cases, the supply check's failing cases, and the failing cases of the
 project's own netlist checks. It prints `N passed, N failed`.
 
@@ -150,7 +151,7 @@ project's own netlist checks. It prints `N passed, N failed`.
 |---|---|
 | `make synth` | netlist at SS in `build/flow/1_synth.v` |
 | `make floorplan` | scan flops, outline, macros, pins and power grid, and the check that VDD and VSS reach every row and SRAM pin (`build/flow/2_supply.rpt`), which placement waits for |
-| `make place` | placed database, timing report and picture |
+| `make place` | placed database, timing report and picture; fails when global placement diverged (`scripts/check_place_log.sh`) |
 | `make cts` | scan chains stitched, clock gates cloned, clock tree, setup repair |
 | `make hold` | hold repair at SS and FF |
 | `make global`, `make route` | global routing with hold repair, then detailed routing and fill |
@@ -165,6 +166,7 @@ project's own netlist checks. It prints `N passed, N failed`.
 | `make ir` | static drop estimate at placement |
 | `make power` | workload power at TT from the final netlist's simulated activity (`scripts/power.sh`) |
 | `make model` | both Murphi models (outside CI) |
+| `make unit` | unit benches of the reference model and the L2 model |
 | `make test` | what CI runs |
 
 Each stage reruns only when the content of its inputs changes, and
