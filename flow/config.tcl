@@ -170,6 +170,11 @@ set place_phi_coef   1.03
 # run16's routed slew misses (runs/route_full, section 13)
 set repair_fanout    32
 
+# Setup repair after placement is bounded like the one after the tree. Each
+# iteration takes about 0.6 s here, and the unbounded repair of run39 ran
+# 5,500 of them in most of an hour and a half, which CI cannot afford
+set place_repair_iterations 3000
+
 # Merge region south of the middle of the bank row
 set merge_width      90.0
 set merge_depth      45.0

@@ -101,7 +101,7 @@ repair_design
 # the func mode, once repair_design has buffered its net, so that the repair
 # spends nothing on shift paths, which have 10 ns.
 set_case_analysis 0 [get_ports $scan_enable]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -max_iterations $place_repair_iterations
 unset_case_analysis [get_ports $scan_enable]
 detailed_placement
 optimize_mirroring
