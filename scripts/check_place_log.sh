@@ -14,7 +14,7 @@ fi
 
 # A diverged global placement reverts to an earlier snapshot (GPL-0999) and
 # still ends as finished, with the cells spread from a high overflow
-if grep -E 'GPL-0324|GPL-0999' "${log}"; then
+if grep -E 'GPL-032[34]|GPL-099[89]' "${log}"; then
   echo "MISS global placement: diverged and reverted to a snapshot"
   exit 1
 fi
