@@ -123,8 +123,8 @@ Run    WNS (ps) TNS (ns) Failing   Global     Overflow  Wire (um)
 run38  -178.5   -104.0   2,530     converged  68,149    2,620,556
 run39  -147.3   -12.5    263       converged  63,847    2,592,604
 run40  -71.9    -19.6    1,045     diverged   46,233    2,474,159
-run41  -142.9   -100.5   3,415     converged  -         -
-run42  -        -        -         -          -         -
+run41  -142.9   -100.5   3,415     converged  stopped   -
+run42  -        -        -         diverged   -         -
 ====== ======== ======== ========= ========== ========= ===========
 
 run39 names the S6 bank write register in the merge fence
@@ -157,10 +157,31 @@ cannot join one pair's read data and entries with another's. The netlist
 keeps the nets, and the twelve bench runs and the sign-off command's
 function checks pass on it, but the entries stayed spread (deviation 74
 to 78 um), and placed timing came out worse, with its worst paths in the
-class cache. It did not land.
+class cache. Its probe stopped in the third extra round on the router's
+edge counter (GRT-0229, usage 65,535), so run41 and run39 were probed
+again with one extra round, which read 142,632 and 140,468 (2,282,462 and
+2,318,628 um of wire). The kept nets do not lower the overflow, and the
+change did not land.
 
-run42 puts the queue entries into the merge fence as well. Its
-placement had not ended when this record was written.
+run42 puts the queue entries into the merge fence as well, which fills
+the fence to 55% (4,583 um2 of cells in 8,320 um2). Its global placement
+diverged and was stopped:
+
+.. code-block:: text
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0999] Revert to iter:  677 overflow: 0.210 HPWL: 1458305200
+
+The placement log check now also fails on these two messages.
+
+The entries have to sit beside their own pair, with each pair's merge
+read word formed there, so that only one 256-bit word a pair runs to the
+merge and the write data run to the entries on the net that already
+reaches the pair's macros. The placer in use keeps the cells of a region
+inside it and all others out, and the channels hold the pairs' own
+select and read gates, so that placement needs either regions for those
+cells as well or an RTL that puts the queue next to the macros. Neither
+was tried.
 
 5 Not run
 =========
