@@ -117,3 +117,8 @@ run40_synth,2026-12-25,synthesis with the L2 write buffer's empty and full regis
 run40_place,2026-12-25,placement of run40's netlist with run39's flow (6 threads; global placement diverged and reverted to 19.7% overflow),-71.94,-19623,24.64,,,24221.2,171870,
 run41_synth,2026-12-25,synthesis of run40's RTL with each pair's merge read word kept as a net (not landed),,,,,,,178903,
 run41_place,2026-12-25,placement of run41's netlist with run39's flow (6 threads),-142.91,-100459,25.30,,,24170.1,171222,
+run40_probe,2026-12-25,global route probe of run40's placed database (half reserve; 4 threads),,,,46233,,,,
+run41_probe,2026-12-25,global route probe of run41's placed database (half reserve; stopped in the third extra round on GRT-0229),,,,,,,,
+run41_probe1,2026-12-25,global route probe of run41's placed database with one extra round (half reserve; 2 threads),,,,142632,,,,
+run39_probe1,2026-12-25,global route probe of run39's placed database with one extra round (half reserve; 2 threads),,,,140468,,,,
+run42_place,2026-12-25,placement with the queue entries in the merge fence as well (6 threads; global placement diverged; stopped),,,,,,,,
