@@ -22,6 +22,7 @@ run39     S6 bank write register in the merge fence                  48e7794
 run40     run39, and the L2 write buffer's empty and full registered not landed
 run41     run40, and each pair's merge read word kept as a net       not landed
 run42     run41, and the queue entries in the merge fence as well    not landed
+run43     run39, with placement repair bounded at 3,000 iterations   c4a1310
 ========= ========================================================== ==========
 
 Several runs shared the 15-core machine, so the stage times are longer
@@ -125,6 +126,7 @@ run39  -147.3   -12.5    263       converged  63,847    2,592,604
 run40  -71.9    -19.6    1,045     diverged   46,233    2,474,159
 run41  -142.9   -100.5   3,415     converged  stopped   -
 run42  -        -        -         diverged   -         -
+run43  -147.4   -17.4    615       converged  -         -
 ====== ======== ======== ========= ========== ========= ===========
 
 run39 names the S6 bank write register in the merge fence
@@ -133,6 +135,12 @@ flow/config.tcl (fence_members), and placed TNS fell by a factor of
 eight. Its worst paths now start at the L2 write buffer's pointers and run
 through the producer handshake into the encoder's bank requests and the
 bank addresses (960 ps of data path into a pointer macro's address pin).
+
+run39's repair ran 5,500 iterations in a stage of 5,859 s, too long for
+CI, so the committed flow bounds it at 3,000 (place_repair_iterations).
+run43 is that flow: its global placement equals run39's, and it places at
+-147.4 ps, TNS -17.4 ns, in 5,340 s beside other runs
+(runs/pictures/place_run43.png).
 
 run40 registers the buffer's empty and full flags from the next pointers,
 which takes the pointer compare off that path. All twelve bench runs

@@ -122,3 +122,4 @@ run41_probe,2026-12-25,global route probe of run41's placed database (half reser
 run41_probe1,2026-12-25,global route probe of run41's placed database with one extra round (half reserve; 2 threads),,,,142632,,,,
 run39_probe1,2026-12-25,global route probe of run39's placed database with one extra round (half reserve; 2 threads),,,,140468,,,,
 run42_place,2026-12-25,placement with the queue entries in the merge fence as well (6 threads; global placement diverged; stopped),,,,,,,,
+run43_place,2026-12-25,placement of the committed flow: run39 with setup repair bounded at 3000 iterations (6 threads),-147.4,-17425,25.0,,,24292.6,171562,

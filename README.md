@@ -65,7 +65,10 @@ next to their pairs is the next work, ahead of routing.
 
 The S6 bank write register now goes into the merge fence during global
 placement, which took placed setup from -178.5 ps (TNS -104.0 ns) to
--147.3 ps (TNS -12.5 ns, run39). The worst placed paths now run from the L2
+-147.3 ps (TNS -12.5 ns, run39). With the placement repair now bounded at
+3,000 iterations, so that CI's placement stays within its time, the
+committed flow places at -147.4 ps (TNS -17.4 ns, run43,
+`runs/pictures/place_run43.png`). The worst placed paths now run from the L2
 write buffer's pointers through the encoder's bank requests into the bank
 addresses. Registering that buffer's empty and full flags took placed WNS to
 -71.9 ps in one run (run40), but its global placement diverged, and the
@@ -108,7 +111,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 |---|---|---|---|
 | Clock | 1.125 GHz (0.888 ns) | sign-off setup WNS -279.7 ps at SS (8,021 endpoints, TNS -443 ns; outputs -54.7 ps), -54.3 ps at TT (15 endpoints), on run28's routed wires (routed repair not run); -204.3 ps at SS on run17 and -374.8 ps on run16, each after one round of routing | route_detail (run28), route_full (run17, run16) |
 | Hold at sign-off | 0 ps | -43.2 ps at FF (91 endpoints behind scan_in[6]), -38.4 ps at TT, -34.9 ps at SS, in both modes (run28); -24.1 ps at FF in run17 | route_detail (run28), route_full (run17) |
-| Placed WNS at SS (ideal clocks) | no worse than -45 ps | miss: -147.3 ps, TNS -12.5 ns, with the write queues and the S6 bank write register in the merge fence (run39, 6 threads); -178.5 ps, TNS -104 ns, without that (run38, 6 threads); -25.1 ps, TNS -0.2 ns, on the RTL with the flush and reset repairs and without the queues (run36, 8 threads); -18.3 ps, TNS -0.13 ns (run29, scan enable cut from timing in global placement, 4 threads); -97.7 ps, TNS -41.6 ns (run25, bank read data gated by reader, worst paths elsewhere); -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | queue_route (run38, run39, run36), queue_layout (run38, run36), place_scan_slew (run29), route_channels, route_bankrow, place_gate_enables |
+| Placed WNS at SS (ideal clocks) | no worse than -45 ps | miss: -147.4 ps, TNS -17.4 ns, with the write queues, the S6 bank write register in the merge fence and the repair bounded (run43, 6 threads, the committed flow); -147.3 ps, TNS -12.5 ns, with unbounded repair (run39, 6 threads); -178.5 ps, TNS -104 ns, without that (run38, 6 threads); -25.1 ps, TNS -0.2 ns, on the RTL with the flush and reset repairs and without the queues (run36, 8 threads); -18.3 ps, TNS -0.13 ns (run29, scan enable cut from timing in global placement, 4 threads); -97.7 ps, TNS -41.6 ns (run25, bank read data gated by reader, worst paths elsewhere); -42.8 ps, TNS -3.2 ns (run21, padded cells, 24 um decoder channel); -74.0 ps on run18b; -3.6 ps in place_gate_enables before scan and the fanout bound | queue_route (run43, run39, run38), queue_layout (run38, run36), place_scan_slew (run29), route_channels, route_bankrow, place_gate_enables |
 | Hold at placement | 0 ps | +24.4 ps with the write queues (run38), +25.2 ps without them (run36); ideal clocks | queue_layout (run38, run36) |
 | Setup and hold after the clock tree | 0 ps | setup -224.6 ps, TNS -122.2 ns, hold +5.6 ps after hold repair with the write queues, 3,146 hold buffers (run38); setup -43.9 ps, TNS -12.8 ns, hold +1.5 ps on the RTL with the flush and reset repairs and without the queues (run36); setup -52.7 ps, TNS -10.4 ns, hold +4.9 ps (run34 at 8 threads, as run29); 2,315 hold buffers (run29); setup -172.1 ps, TNS -52.1 ns, hold +8.5 ps after hold repair, 2,207 hold buffers (run25, bank read data gated by reader); setup -69.9 ps, TNS -18.0 ns; hold +8.3 ps after hold repair (SS and FF, placement parasitics), 2,308 hold buffers (run21); run17 -76.0 ps, TNS -41.4 ns, 3,903 hold buffers | queue_route (run38, run39, run36), queue_layout (run36), route_rebuild (run34), place_scan_slew (run29), route_channels (run25), route_bankrow (run21), route_full (run17) |
 | Global routing | no overflow at half of each layer kept | 86,990 on run38's global-route stage with the write queues (M6 35,073, M4 31,596, 2.78 m of wire); placed probes 68,149 with the queues (run38), 63,847 with the S6 register fenced (run39), 22,154 without the queues (run36); 33,683 on run34's global-route stage (M6 14,090, M4 9,973, 2.36 m of wire), 37,998 with 28 um bank channels and a 216 um merge fence after the tree and hold repair (run35); probes of placed databases: 27,929 on run29, 22,687 with 28 um bank channels (run32), 76,742 with the write data selects at the channel mouths (run30); 33,374 on run29's global-route stage; 33,078 after five extra rounds, 2.32 m of wire, on the tree-built database with one cut a supply stack (run28); 39,788 with four cuts on the same placement (run25); 41,460 on run21's placement without the tree; run16 had none at reserves of 0.05 to 0.3 | queue_route (run38, run39, run36), route_rebuild (run34, run35), place_bank_access (run29 probe to run33), place_scan_slew (run29), route_detail (run28), route_grid, route_bankrow (run21), route_full (run16) |
