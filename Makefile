@@ -22,7 +22,7 @@ KLAYOUT       := QT_QPA_PLATFORM=offscreen klayout -z
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-.PHONY: unit synth floorplan place cts hold global route repair final views gds signoff scan-shift xcheck power ir image model test clean check-floorplan \
+.PHONY: unit synth floorplan gpl place cts hold global route repair final views gds signoff scan-shift xcheck power ir image model test clean check-floorplan \
         check-floorplan-cases check-supply-cases early eco-bench eco handoff collect FORCE
 
 # ----------------------------------------------------------------------
@@ -78,14 +78,21 @@ $(OUT)/2_supply.rpt: $(STAMPS)/supply
 	$(call run,2_supply,SUPPLY_DB=$(OUT)/2_floorplan.odb SUPPLY_REPORT=$@ $(OPENROAD) scripts/check_supply.tcl)
 	@tail -n 1 $@ | grep -qx "all supply targets met" || { echo "$@: no verdict"; exit 1; }
 
-# Placement waits for the supply check but does not read it, so a change
-# to the check alone reruns only the check
-$(STAMPS)/place: $(OUT)/2_floorplan.odb flow/place.tcl flow/regions.tcl $(FUNC_SDC) flow/kit.tcl FORCE | $(OUT)/2_supply.rpt
+# Global placement waits for the supply check but does not read it, so a
+# change to the check alone reruns only the check. The stage fails on a
+# diverged global placement.
+$(STAMPS)/gpl: $(OUT)/2_floorplan.odb flow/gpl.tcl flow/regions.tcl $(FUNC_SDC) flow/kit.tcl FORCE | $(OUT)/2_supply.rpt
+	$(call stamp,$(filter-out FORCE,$^),Scan|Floorplan|Placement)
+
+$(OUT)/3_gpl.odb: $(STAMPS)/gpl
+	$(call run,3_gpl,$(OPENROAD) flow/gpl.tcl)
+	@scripts/check_place_log.sh $(OUT)/3_gpl.log > $(OUT)/3_gpl.check || { cat $(OUT)/3_gpl.check; rm -f $@; exit 1; }
+
+$(STAMPS)/place: $(OUT)/3_gpl.odb flow/place.tcl flow/regions.tcl $(FUNC_SDC) flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Scan|Floorplan|Placement)
 
 $(OUT)/3_place.odb: $(STAMPS)/place
 	$(call run,3_place,$(OPENROAD) flow/place.tcl)
-	@scripts/check_place_log.sh $(OUT)/3_place.log > $(OUT)/3_place.check || { cat $(OUT)/3_place.check; rm -f $@; exit 1; }
 
 $(STAMPS)/ir: $(OUT)/3_place.odb flow/ir.tcl $(FUNC_SDC) flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Power grid)
@@ -172,6 +179,7 @@ $(OUT)/6_final_shift.sdc: $(FINAL_DB) flow/modes.tcl $(SHIFT_SDC)
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb $(OUT)/2_supply.rpt
+gpl: $(OUT)/3_gpl.odb
 place: $(OUT)/3_place.odb $(OUT)/3_place.png
 cts: $(OUT)/4_cts.odb
 hold: $(OUT)/4_hold.odb

@@ -5,7 +5,7 @@
 # ----------------------------------------------------------------------
 set -uo pipefail
 
-log="${1:?usage: check_place_log.sh 3_place.log}"
+log="${1:?usage: check_place_log.sh 3_gpl.log}"
 
 if [ ! -s "${log}" ]; then
   echo "MISS placement log: ${log} missing or empty"

@@ -7,22 +7,21 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+results=build/ci/results
 
+# Each step appends its verdict to the results file, so that steps run in
+# the background count as well
 step() {
   local name="$1"
   shift
   echo "=== ${name}: $*"
   local started=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
     echo "=== ${name}: passed in $((SECONDS - started)) s"
+    echo "passed ${name}" >> "${results}"
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
     echo "=== ${name}: FAILED in $((SECONDS - started)) s"
+    echo "failed ${name}" >> "${results}"
   fi
 }
 
@@ -68,14 +67,18 @@ own_checks_fail() {
 }
 
 mkdir -p build/ci
+rm -f "${results}"
 
 # ----------------------------------------------------------------------
 # Function, flow through placement with the supply check, early
 # constraints, floorplan targets, and the project's own checks on bad inputs
 # ----------------------------------------------------------------------
 
-step function       signoff_only
-step unit           make unit
+# The function checks run beside the flow, which uses 6 threads, and print
+# their log after it
+( step function signoff_only; step unit make unit ) > build/ci/function_steps.log 2>&1 &
+function_job=$!
+
 # Placement runs at the thread count of the layout runs, since its result
 # depends on the count and the stage now fails on a diverged global
 # placement, which that count is known to avoid
@@ -86,9 +89,15 @@ step floorplan-bad  make check-floorplan-cases
 step supply-bad     make check-supply-cases
 step own-checks-bad own_checks_fail
 
+wait "${function_job}" || true
+cat build/ci/function_steps.log
+expected=8
+passed=$(grep -c '^passed ' "${results}" || true)
+failed=$(grep -c '^failed ' "${results}" || true)
+
 echo
 if [ "${failed}" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+  echo "failed: $(grep '^failed ' "${results}" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+echo "${passed} passed, ${failed} failed, of ${expected} steps"
+[ "${failed}" -eq 0 ] && [ "${passed}" -eq "${expected}" ]

@@ -130,7 +130,7 @@ that rest on the SRAMs' typical-only timing views are estimates.
 | Workload power at TT | reported | 94.8 mW with the gate enables as frozen: cells 51.4 mW (clock 21.0 mW), SRAMs 43.4 mW from their typical-only Liberty (estimate); the gates' extra open cycles cost about 1.1 mW | power_workload (run17) |
 | Bench, coverage, mutants, gate-level bench, equivalence | pass | lock, design, bench, coverage and mutants pass on the testbench of commit 4378b86 (lines 99.6%, branches 99.1%, mutants 29 of 30 and 20 of 20) and on the RTL of run41, which carries both RTL trials of runs/queue_route.rst (function runs of this pass); gate-level bench and equivalence not yet run on this RTL; pass in run28's whole sign-off run (lines 99.6%, branches 99.0%, mutants 90% and 100%), rtl and equiv on its final netlist | function run at 1e53f50, route_detail (run28) |
 | Sign-off modes func and shift | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 22 checks pass; routing, drc, lvs, slack, clocks and electrical open; figures in `runs/signoff.csv` | route_detail (run28) |
-| CI (`make test`) | passes within 20 minutes | miss: 104 minutes (6,214 s) in the CI run that landed 3916e83, with placement at 12 threads; 71 minutes (4,252 s) in the CI run that landed 68f02ac; 33 minutes, 6 passed and 0 failed, in a dry run on a clean clone of c0b7b36 with placement at 12 threads, beside a whole sign-off run | CI at 3916e83 and 68f02ac, CI dry run |
+| CI (`make test`) | passes within 20 minutes | miss: 147 minutes (8,845 s) in the CI run that landed c44440b, with placement at 6 threads and the function checks before it (they now run beside the flow); 104 minutes (6,214 s) in the CI run that landed 3916e83, with placement at 12 threads; 71 minutes (4,252 s) in the CI run that landed 68f02ac; 33 minutes, 6 passed and 0 failed, in a dry run on a clean clone of c0b7b36 with placement at 12 threads, beside a whole sign-off run | CI at c44440b, 3916e83 and 68f02ac, CI dry run |
 
 ## Tools
 
@@ -145,16 +145,19 @@ Debian package rumur. All run on the ASAP7 platform under `$FLOW_HOME`.
 The test command is `make test`, which runs `scripts/ci_test.sh`: the function
 checks of the sign-off command (lock, design, bench, coverage, mutants), the
 unit benches, the flow through placement at 6 threads with the supply check
-of the floorplan and the placement log check, `signoff run --early` on the
+of the floorplan and the global placement log check, `signoff run --early` on the
 placed database, the floorplan target check with its failing
 cases, the supply check's failing cases, and the failing cases of the
-project's own netlist checks. It prints `N passed, N failed`.
+project's own netlist checks. The function checks and the unit benches run
+beside the flow and print their log after it. It prints `N passed, N
+failed, of 8 steps`, and fails unless all eight pass.
 
 | Command | Result |
 |---|---|
 | `make synth` | netlist at SS in `build/flow/1_synth.v` |
 | `make floorplan` | scan flops, outline, macros, pins and power grid, and the check that VDD and VSS reach every row and SRAM pin (`build/flow/2_supply.rpt`), which placement waits for |
-| `make place` | placed database, timing report and picture; fails when global placement diverged (`scripts/check_place_log.sh`) |
+| `make gpl` | global placement with the merge fence in `build/flow/3_gpl.odb`; fails when it diverged (`scripts/check_place_log.sh`) |
+| `make place` | repair and detailed placement from the global placement: placed database, timing report and picture |
 | `make cts` | scan chains stitched, clock gates cloned, clock tree, setup repair |
 | `make hold` | hold repair at SS and FF |
 | `make global`, `make route` | global routing with hold repair, then detailed routing and fill |
