@@ -123,3 +123,21 @@ run41_probe1,2026-12-25,global route probe of run41's placed database with one e
 run39_probe1,2026-12-25,global route probe of run39's placed database with one extra round (half reserve; 2 threads),,,,140468,,,,
 run42_place,2026-12-25,placement with the queue entries in the merge fence as well (6 threads; global placement diverged; stopped),,,,,,,,
 run43_place,2026-12-25,placement of the committed flow: run39 with setup repair bounded at 3000 iterations (6 threads),-147.4,-17425,25.0,,,24292.6,171562,
+run44_place,2026-12-25,placement with each bank pair fenced in its channel during global placement (6 threads; GPL-0307 divergence at iteration 610),,,,,,,,
+run45_place,2026-12-25,placement with each bank pair fenced in a 16 um band below it (6 threads; pair overflow stuck at 1.57; stopped),,,,,,,,
+pm43_probe,2026-12-25,global route probe of run43's placed database with each pair's cells packed into its channel (half reserve; 3 threads),,,,938419,,,,
+b16_probe,2026-12-25,global route probe of run43's placed database with each pair's cells packed into a 16 um band below it (half reserve; 4 threads),,,,905173,,,,
+b24_probe,2026-12-25,global route probe of run43's placed database with each pair's cells packed into a 24 um band at 45% (half reserve; 4 threads),,,,1017964,,,,
+i16_probe,2026-12-25,global route probe of b16's packing with the other cells put back by incremental global placement (half reserve; 6 threads),,,,582418,,,,
+run47_gpl,2026-12-25,global placement stage of the committed RTL (6 threads; 1117 s; converged at iteration 764),,,,,,,,
+g47_probe,2026-12-25,global route probe of run47's global placement (half reserve; 4 threads),,,,59566,,,,
+run48_synth,2026-12-25,synthesis of the RTL with each queue entry's forwarding copy,,,,,,,181528,
+run48_gpl,2026-12-25,global placement of the forwarding-copy RTL (6 threads; 1299 s; converged at iteration 762),,,,,,,,
+g48_probe,2026-12-25,global route probe of run48's global placement (half reserve; 4 threads),,,,88517,,,,
+run48_place,2026-12-25,repair and detailed placement of run48's global placement (6 threads; 1714 s),-117.9,-75471,25.1,,,25041.6,174472,
+run49_gpl,2026-12-25,global placement of the forwarding-copy RTL with the merge fence 16 um below the row and 190 um wide (6 threads; 1287 s; converged at iteration 759),,,,,,,,
+g49_probe,2026-12-25,global route probe of run49's global placement (half reserve; 6 threads),,,,70221,,,,
+run51_gpl,2026-12-25,global placement of the committed RTL with the merge fence 16 um below the row and 190 um wide (6 threads; 994 s; converged at iteration 758),,,,,,,,
+g51_probe,2026-12-25,global route probe of run51's global placement (half reserve; 8 threads),,,,153337,,,,
+run50_gpl,2026-12-25,global placement stage of the committed flow on run43's netlist (6 threads; 1015 s; converged at iteration 764),,,,,,,,
+run50_place,2026-12-25,repair and detailed placement stage of the committed flow on run50's global placement (6 threads; 3295 s beside two other runs),-147.4,-17425,25.0,,,24292.6,171562,
