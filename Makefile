@@ -59,8 +59,11 @@ endef
 $(STAMPS)/synth: $(RTL_FILES) flow/synth.tcl flow/kit.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),Synthesis)
 
+# Each bank pair's queue logic must stay apart up to its forwarded word, so
+# that its entries can sit beside the pair's own macros
 $(OUT)/1_synth.v: $(STAMPS)/synth
 	$(call run,1_synth,yosys -c flow/synth.tcl)
+	@python3 scripts/pair_cones.py $@ > $(OUT)/1_synth.pairs || { cat $(OUT)/1_synth.pairs; rm -f $@; exit 1; }
 
 $(STAMPS)/floorplan: $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl \
                      flow/macros.tcl flow/pdn.tcl flow/sram_edges.tcl flow/pins/scc.pin_order flow/kit.tcl FORCE

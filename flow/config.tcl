@@ -165,6 +165,12 @@ set place_padding    1
 set place_density    0.66
 set place_phi_coef   1.03
 
+# The placer's timing-driven repairs run at these overflows (percent). The
+# second one adds about 17% of cell area at once. At an overflow of 0.20
+# the placer then diverged in most runs since the write queues (run52 to
+# run58, run68), so it runs at 0.30, where the spreading still has room
+set place_reweight_overflow {64 30}
+
 # Fanout bound for the resizer alone; the SDC sets none. Trees buffered to the
 # slew limit only left 76 nets of 50 to 200 loads, which held two thirds of
 # run16's routed slew misses (runs/route_full, section 13)

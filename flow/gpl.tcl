@@ -81,6 +81,7 @@ set scan_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $scan_ena
 set_case_analysis 0 [get_ports $scan_enable]
 set_disable_timing $scan_buffer
 global_placement -timing_driven -density $place_density \
+  -timing_driven_net_reweight_overflow $place_reweight_overflow \
   -pad_left $place_padding -pad_right $place_padding -max_phi_coef $place_phi_coef
 unset_disable_timing $scan_buffer
 unset_case_analysis [get_ports $scan_enable]

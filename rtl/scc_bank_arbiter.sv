@@ -47,6 +47,10 @@ module scc_bank_arbiter
   logic [BANKS-1:0][ENCODE_LANES-1:0] encoder_bank_grant;
   logic [BANKS-1:0][ENCODE_LANES-1:0] decoder_bank_grant;
   logic [BANKS-1:0][255:0]            bank_read_data;
+  // Kept, so that synthesis forms each pair's forwarded word apart and no
+  // gate joins the queue entries of two pairs, whose nets then crossed the
+  // bank row
+  (* keep *)
   logic [BANKS-1:0][255:0]            forward_data;
   logic [BANKS-1:0]                   merge_owner;
   logic [BANKS-1:0][ENCODE_LANES-1:0] encoder_owner;

@@ -55,6 +55,10 @@ own_checks_fail() {
     echo "tests/cases/xcheck_unreset.v: the four-state check passed a bad input"
     ok=1
   fi
+  if python3 scripts/pair_cones.py tests/cases/pair_cones_joined.v; then
+    echo "tests/cases/pair_cones_joined.v: the bank pair check passed a bad input"
+    ok=1
+  fi
   if scripts/check_place_log.sh tests/cases/place_diverged.txt; then
     echo "tests/cases/place_diverged.txt: the placement log check passed a bad input"
     ok=1
