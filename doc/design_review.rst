@@ -666,3 +666,75 @@ of one quad two apart and needs the newest entry; eviction, fill, flush and
 reset with writes queued, since the encoder and decoder get a pair only with
 its queue empty; and 20,000 conflict-free streams with 40% of quads
 forwarded at distances 2 to 4, on which fragment_ready never fell.
+
+6 Review of wider bank channels with fenced read gates
+======================================================
+
+The proposed change widened each bank channel from 12 to 28 um, put every
+gate that reads a bank's read data into the merge fence, and rewrote the
+south-edge track table of Spec 9 for a pair 61.44 um wide. It was made
+because the write-queue RTL overflowed global routing along the bank row.
+It was reviewed against the requirements and Spec 9 and 10, on the plan's
+geometry and on a synthesized netlist of the RTL, before any layout run of
+the change was routed.
+
+The following table lists each finding with its case, its severity, the fix
+or the reason for none, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 34 7 30 17
+
+   * - No.
+     - Finding
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 36
+     - The track table leaves out the L2 read nets
+     - The 543 L2 read pins stand at x = 81.0 to 232.7 um on the north
+       edge, and each net runs to the read-return buffers on the south
+       edge. At 28 um, 217 of them cross pair 0 and 220 pair 1, so pair 1
+       carries 1,530 nets on 1,508 tracks (101%) instead of 87%.
+     - high
+     - The change was withdrawn. The channels stay at 12 um, where the
+       same nets come down west of the row or over pairs 0 to 2 as before.
+     - run69 probe
+   * - 37
+     - The forwarded words are not formed by pair
+     - In the synthesized netlist 510 OAI22 gates each join an entry bit of
+       pair 3 with one of pair 0, 1 or 2, so their nets run between pairs
+       along the row wherever the gates stand.
+     - high
+     - forward_data carries a keep attribute, and a check after synthesis
+       fails on any gate after the entries that serves two pairs (1,302
+       before, none after). The probe of the placed database fell from
+       64,033 to 38,073 on the 12 um floorplan.
+     - scripts/pair_cones.py, run69
+   * - 38
+     - The overflow figures quoted come from other configurations
+     - The change quoted 86,990 (run38) against 60,972 (run53), but run53
+       had no fenced read gates. Probes of placed databases give 64,033
+       (run50), 47,184 (run53) and 60,683 with both parts (run62), so the
+       fence gives back most of what the channels gain, and buys placed
+       WNS (-271.2 to -104.8 ps).
+     - high
+     - The change was withdrawn, and the plan quotes no figure for it.
+     - runs/queue_floorplan.rst
+   * - 39
+     - The fence no longer reaches the outer channels
+     - The 160 um fence overlaps the channels of pairs 0 and 3 by 1.8 um,
+       so 256 read nets run 26 um along the row's lower edge.
+     - low
+     - A fence of 230 um diverged in global placement (run67). The change
+       was withdrawn.
+     - run67
+
+The flow in the reviewed tree still set 12 um channels with the read gates
+fenced, which is run58's configuration and diverged. The runs of the change
+(run66, run67) set 28 um. Cases tried with no fault found: the
+track arithmetic of the table, the 534 pins a channel faces, the three
+reader gates of each read bit, the row's length and corridors, the S3 read
+and S6 write to the outer pairs (about 20 ps more), the merge's free-area
+screen, and the late change of Spec 11.

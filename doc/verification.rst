@@ -419,7 +419,22 @@ exits with a non-zero status on a failure, a missing tool or file, or a
 time-out. Its work folder is build/xcheck unless XCHECK_DIR names another,
 and XCHECK_TIMEOUT sets the limit of each step (3,600 s).
 
-6.3 Workload power
+6.3 Bank pair cones
+-------------------
+
+``scripts/pair_cones.py NETLIST`` follows the outputs of each bank pair's
+write-queue entry registers (gen_bank[b].entry_data and entry_address in
+u_bank_arbiter) through the combinational cells of a mapped netlist. It
+stops at registers, clock gates, SRAMs and the nets of the pairs' forwarded
+words (u_bank_arbiter.forward_data). It prints PASS when every cell it
+reaches serves one pair. It prints FAIL with the number and kinds of the
+cells that serve two or more pairs, and exits with a non-zero status, on
+such a cell, on a netlist without entry registers for all four pairs, and
+on a file it cannot read. The synthesis stage runs it on 1_synth.v and
+fails on FAIL, because the nets of such a cell run between two pairs along
+the bank row.
+
+6.4 Workload power
 ------------------
 
 ``scripts/power.sh FOLDER`` estimates the power of the workload run at TT
@@ -446,7 +461,7 @@ The activity has no glitches, because the cells have no delay, and the SRAM
 power is that of their typical-only Liberty views, so the figures are
 estimates.
 
-6.4 Cases
+6.5 Cases
 ---------
 
 Each script is checked on the small hand-written netlists in tests/cases
@@ -469,6 +484,8 @@ scan_shift_stuck_enable.v     SE of one flop of chain tracing passes, FAIL
 xcheck_good.v                 none                    XCHECK PASS
 xcheck_unreset.v              result_valid comes from FAIL result_valid,
                               a flop with no reset    status 1
+pair_cones_joined.v           an OAI22 joins entry    FAIL, 2 cells join
+                              bits of pairs 0 and 3   pairs, status 1
 ============================= ======================= =========================
 
 Two checks of the layout have their own bad inputs. ``scripts/slvt_share.tcl``

@@ -170,3 +170,18 @@ run62_gpl,2026-12-25,global placement with bank channels of 28 um and the cells 
 g62_probe,2026-12-25,global route probe of run62's global placement with two cut lines (half reserve; 4 threads),,,,57311,,,,
 run62_place,2026-12-25,repair and detailed placement of run62's global placement (6 threads; 1350 s; not landed),-104.8,-44684,24.8,,,24117.3,170622,
 p62_probe,2026-12-25,global route probe of run62's placed database with two cut lines (half reserve; 8 threads),,,,60683,,,,
+run63_place,2026-12-26,placement (12 um; bank SRAM net cells and queue entries in a merge fence of 200 um; placer repairs not kept; 6 threads),-752.11,-4869762,53.3,,,24232,166805,
+run64_place,2026-12-26,placement (run63 on 28 um channels with a fence of 230 um; 6 threads),-424.8,-3237705,50.6,,,24387,166989,
+p64_probe,2026-12-26,global route probe of run64's placed database (half reserve; 4 threads),,,,1050931,,,,
+run65_gpl,2026-12-26,global placement (run63 with the placer repairs kept; diverged),,,,,,,,
+run66_gpl,2026-12-26,global placement (28 um; bank read gates in the merge fence of 160 um; 6 threads; iteration 756),,,,,,,,
+g66_probe,2026-12-26,global route probe of run66's global placement (half reserve; 4 threads),,,,47801,,,,
+run66_place,2026-12-26,placement (6 threads),-173.9,-63875,25.2,,,24174,170974,
+run66_hold,2026-12-26,tree and hold repair (placement parasitics; 8 threads),-191.08,-136330,6.76,,,,,
+run66_global,2026-12-26,first global route of the global-route stage (half reserve; 8 threads; stopped in repair),,,,66139,,,,
+run67_gpl,2026-12-26,global placement (run66 with a fence of 230 um; diverged),,,,,,,,
+run68_gpl,2026-12-26,global placement (forwarded words kept; committed flow; diverged),,,,,,,,
+run69_gpl,2026-12-26,global placement (forwarded words kept; second timing-driven repair at overflow 0.30; 6 threads; iteration 753),,,,,,,,
+run69_place,2026-12-26,placement (6 threads),-208.34,-110323,25.1,,,24088,169796,
+p69_probe,2026-12-26,global route probe of run69's placed database (half reserve; 6 threads),,,,38073,,,,
+run70_gpl,2026-12-26,global placement (forwarded words kept; run66's floorplan and fence; repairs at 0.64 and 0.30; diverged),,,,,,,,
