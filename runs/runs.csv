@@ -185,3 +185,6 @@ run69_gpl,2026-12-26,global placement (forwarded words kept; second timing-drive
 run69_place,2026-12-26,placement (6 threads),-208.34,-110323,25.1,,,24088,169796,
 p69_probe,2026-12-26,global route probe of run69's placed database (half reserve; 6 threads),,,,38073,,,,
 run70_gpl,2026-12-26,global placement (forwarded words kept; run66's floorplan and fence; repairs at 0.64 and 0.30; diverged),,,,,,,,
+run69_cts,2026-12-26,tree and setup repair (placement parasitics; 8 threads; 1837 s),-254.23,-120029,,,,,,
+run69_hold,2026-12-26,hold repair (placement parasitics; SS setup; SS and FF hold; 8 threads; 3064 hold buffers),-256.11,-122089,4.25,,,,,
+run69_global1,2026-12-26,first route of the global-route stage (half reserve; 8 threads; before slew and load repair),-545.74,-1421723,-47.89,52786,,,,
