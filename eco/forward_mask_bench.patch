@@ -1,6 +1,6 @@
 --- a/tb/scc_tb.sv
 +++ b/tb/scc_tb.sv
-@@ -167,6 +167,7 @@
+@@ -169,6 +169,7 @@
    longint       cycle;
    int           errors;
    int           drive_mode;
@@ -8,7 +8,7 @@
  
    // Reference state
    tile_t        model [logic [23:0]];
-@@ -772,13 +773,14 @@
+@@ -806,13 +807,14 @@
    // Quad driver
    // ----------------------------------------------------------------------
  
@@ -27,7 +27,7 @@
        return 1'b0;
      end
      earlier = partial[{q.tile, q.quad}];
-@@ -1527,6 +1529,51 @@
+@@ -1741,6 +1743,51 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -79,7 +79,7 @@
    // Test: hold queue and slots
    // ----------------------------------------------------------------------
  
-@@ -2041,6 +2088,7 @@
+@@ -2986,6 +3033,7 @@
      cycle              = 0;
      errors             = 0;
      drive_mode         = DRIVE_QUEUE;
@@ -87,10 +87,10 @@
      rst_n              = 1'b0;
      rst_n_seen         = 1'b0;
      reset_fall_edge    = 0;
-@@ -2122,6 +2170,7 @@
-       "flush":        test_flush();
-       "reset":        test_reset();
-       "preload":      test_preload();
+@@ -3072,6 +3120,7 @@
+       "bank_stress":  test_bank_stress();
+       "queue_replay": test_queue_replay();
+       "queued_eviction": test_queued_eviction();
 +      "forward_mask": test_forward_mask();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
