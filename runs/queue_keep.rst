@@ -98,11 +98,14 @@ run67  run66 with a fence 230 um wide                   diverged
 run68  kept forwarded words, committed flow             diverged
 run70  kept forwarded words, run66's floorplan and      diverged
        fence, repairs at {64 30}
+run71  kept forwarded words on 28 um channels, repairs  diverged (GPL-0323 at an overflow of
+       at {64 30}                                       0.249)
 ====== ================================================ =========================================
 
-Fencing the pairs' logic below the row packed a third of the block's cell
-area into the fence, where M2 ran out, and the long nets out of the fence
-cost 0.4 to 0.75 ns. Without the placer's kept repairs (run63, run64) no
+Fencing the pairs' logic below the row put 30% of the block's cell area
+into the fence, where M2 ran out (108% used in run64's probe), and placed
+setup fell to -0.42 and -0.75 ns, with chains of wire buffers on the tile
+table's paths. Without the placer's kept repairs (run63, run64) no
 buffer was planned for the many nets of high fanout, and the repair after
 placement strung buffers along them. A probe of such a global placement
 is no guide, since its nets are unbuffered (run64: 921,555).
@@ -117,4 +120,18 @@ repair inserted 3,064 buffers in 249 s and left setup at -256.1 ps, TNS
 route overflowed by 52,786 at half reserve (M6 20,568, M4 15,078, M2
 6,686, 2,619,281 um of wire), against 86,990 for run38 and 33,683 for
 run34, with setup at -545.7 ps and hold at -47.9 ps on global-route
-parasitics before repair.
+parasitics before repair. Slew and load repair then inserted 2,444 buffers in 1,403 nets and resized
+496 cells, and left setup at -510.6 ps, TNS -1,032.3 ns, and hold at -54.2
+ps (run38: -704.1 ps, TNS -1,486.7 ns, hold -35.3 ps). The stage took
+5,154 s, and it put double spacing on M4 to M7 on the 1,956 clock nets
+above the 2,772 leaf nets.
+
+6 Detailed routing of run69
+===========================
+
+Detailed routing started from the global-route stage's database at 8
+threads with the flow's settings. It was stopped for time in its first
+round, at 60% with 46,461 violations after 40 minutes and about 43
+GB of memory, so no round's database was kept (run28's first round ended
+at 80,890 after 31 minutes). Whether the routed clock nets keep double
+spacing was not checked.

@@ -188,3 +188,6 @@ run70_gpl,2026-12-26,global placement (forwarded words kept; run66's floorplan a
 run69_cts,2026-12-26,tree and setup repair (placement parasitics; 8 threads; 1837 s),-254.23,-120029,,,,,,
 run69_hold,2026-12-26,hold repair (placement parasitics; SS setup; SS and FF hold; 8 threads; 3064 hold buffers),-256.11,-122089,4.25,,,,,
 run69_global1,2026-12-26,first route of the global-route stage (half reserve; 8 threads; before slew and load repair),-545.74,-1421723,-47.89,52786,,,,
+run71_gpl,2026-12-26,global placement (forwarded words kept; 28 um bank channels; repairs at 0.64 and 0.30; 6 threads; diverged at iteration 614),,,,,,,,
+run69_global,2026-12-26,global route at half reserve after slew and load repair (global-route parasitics; 8 threads; 5154 s; 2444 buffers; overflow of the first route),-510.55,-1032308,-54.22,52786,,,,
+run69_route,2026-12-26,detailed route: stopped in the first round at 60% (8 threads; 40 min),,,,,46461,,,
